@@ -161,13 +161,15 @@ global_route -end_incremental
 
 # The incremental global route leaves wires with diagonal steps at
 # off-grid pins (macro and port pins) of the nets that it routed, and the
-# detailed router stops on them (DRT-1010): those wires go again, and the
-# guides stay.
+# detailed router stopped on them (DRT-1010) whenever only the touched
+# nets were routed again (runs/eco_r12.rst). Every signal wire goes, the
+# guides of the global route stay, and the detailed router routes the
+# whole design again; the clock nets keep their non-default rule.
 set diagonal 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL" && ([dict exists $touched [$net getName]] || [has_diagonal $wire])} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr diagonal
   }
