@@ -497,12 +497,19 @@ released:
   tags are cleared, and dirty check lines are lost, so DRAM must be
   reinitialized after a core reset;
 * ``CHECK_BASE`` returns to 0;
+* ``axi_awready`` and ``axi_wready`` are 0, because ``CHECK_BASE`` and
+  the injection controls are held in reset, so a register write waits on
+  ``axi_aw`` and ``axi_w`` until the release. Reads are served, and
+  ``CHECK_BASE`` reads 0;
 * the arbiter and the scheduler must be reset with ``rst_n`` as well,
   dropping their outstanding commands and half-sent lines, so no beat of
   an earlier read returns after the reset.
 
 The first transfer after ``rst_n`` rises may come in any cycle; the block
 accepts it once its readies rise, at most 4 cycles after ``rst_n`` rises.
+A register write is accepted at most 8 core cycles after ``rst_n`` rises,
+because the release reaches the AXI4-Lite slave through a two-stage
+synchronizer on ``reg_clk``.
 
 While ``reg_rst_n`` is low:
 
@@ -666,3 +673,6 @@ A parity-stage injection raises ``alarm_parity`` with its ``PARITY_STAGE``
 bit. A memory injection raises ``alarm_memory`` with its ``MEMORY_SOURCE``
 bit when the word is read back. Neither changes the data. A beat that
 fails a parity compare or a memory check is still delivered as computed.
+The write buffer's memory check covers each byte's strobe along with its
+data and parity, so a strobe bit that flips in the macro raises
+``alarm_memory`` too.

@@ -318,7 +318,11 @@ write-buffer slot in the same cycle. The entry is written one cycle later.
 skid buffer of ``arb_wd``, are parity checked at its head and are written
 through port A at ``{slot, beat}`` in the cycle they leave it, unless the
 merge holds port A. The write buffer stores the parity of the data as
-received, so a beat with wrong parity raises only the input alarm.
+received, so a beat with wrong parity raises only the input alarm. Each
+parity bit is stored XOR the byte's strobe, and the word read on port B
+is checked byte by byte as data, strobe and parity together. A strobe
+that flips in the macro would otherwise select the old byte and its old
+parity in the merge, and the merge's parity compare would pass.
 
 Egress
 ~~~~~~
@@ -339,7 +343,8 @@ been accepted.
    * - 1
      - macro access
    * - 2
-     - capture at the macro, parity check of the stored word, encoder,
+     - capture at the macro, check of the stored word's data, strobes and
+       parity, encoder,
        poison byte, error injection; the beat goes to the ``sch_wd``
        output register or its skid buffer
    * - 3

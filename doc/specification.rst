@@ -112,7 +112,7 @@ Memories
      - write-buffer data, bytes 0 to 3 and 4 to 7, 32 slots of 8 beats
    * - ``u_wbuf_par``
      - RM_IHPSG13_2P_256x16_c2_bm_bist
-     - write-buffer byte parity and strobes
+     - write-buffer byte strobes, and each byte's parity XOR its strobe
    * - ``u_rbuf_lo``, ``u_rbuf_hi``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - read-return data, 32 slots of 8 beats
