@@ -4,6 +4,7 @@ module iecc_registers #(
     input  logic        core_clk,
     input  logic        reg_clk,
     input  logic        core_rst_n,
+    input  logic        core_rst_n_reg,
     input  logic        reg_rst_n_reg,
     input  logic        reg_rst_n_core,
 
@@ -156,24 +157,38 @@ module iecc_registers #(
     logic [7:0]  arm;
 
     // axi write channel
-    always_ff @(posedge reg_clk or negedge reg_rst_n_reg) begin
-        if (!reg_rst_n_reg) begin
+    // the write readies are also reset by the core reset, synchronized to
+    // reg_clk, because the settings that a write reaches are core_clk
+    // flip-flops held by that reset. a write then waits for the release
+    // instead of being accepted and lost.
+    logic write_reset_n;
+
+    assign write_reset_n = reg_rst_n_reg & core_rst_n_reg;
+
+    always_ff @(posedge reg_clk or negedge write_reset_n) begin
+        if (!write_reset_n) begin
             axi_awready <= 1'b0;
             axi_wready <= 1'b0;
+        end else if (axi_awready && axi_awvalid && axi_wvalid) begin
+            axi_awready <= 1'b0;
+            axi_wready <= 1'b0;
+        end else if (!axi_bvalid && axi_awvalid && axi_wvalid) begin
+            axi_awready <= 1'b1;
+            axi_wready <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge reg_clk or negedge reg_rst_n_reg) begin
+        if (!reg_rst_n_reg) begin
             axi_bvalid <= 1'b0;
             axi_bresp <= RESP_OKAY;
             write_toggle <= 1'b0;
         end else if (axi_awready && axi_awvalid && axi_wvalid) begin
-            axi_awready <= 1'b0;
-            axi_wready <= 1'b0;
             axi_bvalid <= 1'b1;
             axi_bresp <= mapped(axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
             write_toggle <= write_toggle ^ mapped(axi_awaddr);
         end else if (axi_bvalid) begin
             axi_bvalid <= !axi_bready;
-        end else if (axi_awvalid && axi_wvalid) begin
-            axi_awready <= 1'b1;
-            axi_wready <= 1'b1;
         end
     end
 

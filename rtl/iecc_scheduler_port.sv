@@ -461,7 +461,7 @@ module iecc_scheduler_port #(
                 parity_collect[stage2_beat] <= ^check_byte;
             end
             encoder_event <= encode_valid && encoder_error;
-            wbuf_event <= wbuf_capture && (wbuf_parity != wbuf_capture_side[7:0]);
+            wbuf_event <= wbuf_capture && ((wbuf_parity ^ wbuf_capture_side[15:8]) != wbuf_capture_side[7:0]);
         end
     end
 

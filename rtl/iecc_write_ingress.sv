@@ -234,7 +234,10 @@ module iecc_write_ingress (
     assign wbuf_write_address = merge_write ? merge_write_address : {head_slot, beat_index};
     assign wbuf_write_data = merge_write ? merge_write_data : head_data;
     assign wbuf_write_side[15:8] = merge_write ? merge_write_strobe : head_strobe;
-    assign wbuf_write_side[7:0] = (merge_write ? merge_write_parity : head_parity) ^ {7'd0, inject_wbuf};
+    // each parity bit is stored XOR its strobe, so that a strobe bit that
+    // flips in the macro fails the check at port B
+    assign wbuf_write_side[7:0] = (merge_write ? merge_write_parity ^ merge_write_strobe : head_parity ^ head_strobe)
+        ^ {7'd0, inject_wbuf};
     assign inject_wbuf_done = wbuf_write && inject_wbuf;
 
 endmodule

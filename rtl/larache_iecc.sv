@@ -78,6 +78,7 @@ module larache_iecc #(
     // clocks and resets
     logic reg_clk;
     logic core_rst_n;
+    logic core_rst_n_reg;
     logic reg_rst_n_reg;
     logic reg_rst_n_core;
 
@@ -93,6 +94,13 @@ module larache_iecc #(
         .reset_n      (rst_n),
         .scan_mode    (scan_mode),
         .reset_n_sync (core_rst_n)
+    );
+
+    iecc_reset_sync u_core_reset_reg_sync (
+        .clk          (reg_clk),
+        .reset_n      (rst_n),
+        .scan_mode    (scan_mode),
+        .reset_n_sync (core_rst_n_reg)
     );
 
     iecc_reset_sync u_reg_reset_sync (
@@ -805,6 +813,7 @@ module larache_iecc #(
         .core_clk                  (clk),
         .reg_clk                   (reg_clk),
         .core_rst_n                (core_rst_n),
+        .core_rst_n_reg            (core_rst_n_reg),
         .reg_rst_n_reg             (reg_rst_n_reg),
         .reg_rst_n_core            (reg_rst_n_core),
         .axi_awvalid               (axi_awvalid),
