@@ -1,8 +1,9 @@
 SCAN_SIM_DIR = $(OUT_DIR)/scan_sim
 XCHECK_DIR = $(OUT_DIR)/xcheck
+UPSET_DIR = $(OUT_DIR)/upset
 SCAN_CHAINS = $(OUT_DIR)/5_scan_chains.txt
 
-.PHONY: scan-sim check-scan-sim-case xcheck check-xcheck-case
+.PHONY: scan-sim check-scan-sim-case xcheck check-xcheck-case upset check-upset-case
 
 # scan shift through every chain of the placed database
 scan-sim: $(DPLACE_DB)
@@ -11,6 +12,10 @@ scan-sim: $(DPLACE_DB)
 # four-state reset of the synthesized netlist
 xcheck: $(SYNTH_NETLIST)
 	@$(TIME) tests/xcheck/run.sh $(SYNTH_NETLIST) $(XCHECK_DIR)/design
+
+# single upsets in the write-buffer macros, on the RTL
+upset:
+	@$(TIME) tests/upset/run.sh $(UPSET_DIR)/design
 
 # The design must pass, and every case must fail the check's own verdict
 # (exit status 1), not on an error. The design and the cases run side by
@@ -49,3 +54,8 @@ check-scan-sim-case: $(DPLACE_DB)
 
 check-xcheck-case: $(SYNTH_NETLIST)
 	$(call check_cases,$(XCHECK_DIR),tests/xcheck/run.sh $(SYNTH_NETLIST),$(wildcard tests/cases/xcheck_*.py))
+
+# The design and the case each build their own model at the same time, so
+# each build gets two threads.
+check-upset-case:
+	$(call check_cases,$(UPSET_DIR),env UPSET_JOBS=2 tests/upset/run.sh,$(wildcard tests/cases/upset_*.args))
