@@ -516,6 +516,14 @@ Arbitration
    * - ``sch_cmd``
      - miss engine, table offer
 
+A check-word bank is busy for one cycle of each line read that uses it,
+for eight cycles of each fill and of each write-back, and for one cycle of
+each held check word. Fills return on ``sch_rd`` without back-pressure, so
+two fills of one way back to back keep its bank from the holding register
+for 16 cycles. The egress reads beat 7 of a line only while the holding
+register is empty, so a finished check word waits in the holding register
+and the next one is held back at its last beat, never overwritten.
+
 Scheduler ids
 -------------
 

@@ -114,11 +114,52 @@ with ``arb_rr_valid``, the rest of ``sch_cmd`` with ``sch_cmd_valid``,
 ``axi_rvalid``. ``scan_out`` is not judged, because it carries no
 function outside shift.
 
+Write-buffer upsets
+-------------------
+
+``make upset`` simulates the RTL in Verilator with the kit's SRAM models
+and flips single bits in the write buffer's macros, which the top-level
+testbench cannot do because it stays outside the design. A flip is made
+half a cycle after the port-A write of its word, and the word read on port
+B afterwards must show it. The block is reset before each case, and each
+case must end as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 54 38
+
+   * - case
+     - upset
+     - expected
+   * - a
+     - strobe bit 2 of a waiting partial write, 1 to 0
+     - ``alarm_memory``, ``MEMORY_SOURCE`` bit 0
+   * - b
+     - a clear strobe bit of a waiting partial write, 0 to 1
+     - as a
+   * - c
+     - a parity bit of a waiting partial write
+     - as a
+   * - d
+     - a data bit in ``u_wbuf_lo``
+     - as a
+   * - e
+     - a strobe bit of a merged poisoned beat (all-zero strobe field)
+       before the egress reads it
+     - as a
+   * - f
+     - none, a partial write and a poisoned merge
+     - no memory alarm, both lines read back as written
+
+On the RTL of commit ded8016, before the write buffer stored parity XOR
+strobe, cases a, b and e failed (no alarm, with the new byte lost, an
+unwritten byte stored or the poison dropped) and c, d and f passed.
+
 Bad cases
 ---------
 
-Each case changes the database in memory or a copy of the netlist, and
-must make its check fail.
+Each case changes the database in memory, a copy of the netlist or the
+simulation's plusargs, and must make its check fail.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +181,9 @@ must make its check fail.
      - the RESET_B of the flip-flop that drives ``sch_cmd_valid`` is
        tied high
      - ``sch_cmd_valid`` is unknown in every sample
+   * - ``tests/cases/upset_switched_off.args``
+     - the upset check runs with ``+upset=off``, so no bit is flipped
+     - cases a to e fail for want of an alarm
 
 Running the checks
 ------------------
@@ -166,14 +210,21 @@ the build folder of the design.
    * - ``check-xcheck-case``
      - as ``xcheck``
      - the design passes and every ``tests/cases/xcheck_*`` case fails
+   * - ``upset``
+     - the RTL
+     - cases a to f of the write-buffer upsets pass
+   * - ``check-upset-case``
+     - as ``upset``
+     - the design passes and every ``tests/cases/upset_*`` case fails
 
-The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``)
-exit with 0 on a pass, 1 on a failed check and 2 when the check could not
+The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``,
+``tests/upset/run.sh``) exit with 0 on a pass, 1 on a failed check and 2 when the check could not
 run, for example on a missing file, a compile error, or a simulation that
 stops early or runs past its time-out (600 s for the shift, 300 s for the
-reset run). A case counts as caught only on exit status 1. The case
+reset run and the upsets). A case counts as caught only on exit status 1. The case
 targets run the design and the cases side by side, one process each, and
-leave their logs in ``scan_sim/`` and ``xcheck/`` under the build folder.
+leave their logs in ``scan_sim/``, ``xcheck/`` and ``upset/`` under the
+build folder.
 
 Limits
 ------

@@ -88,14 +88,14 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,coverage`,
-the flow through detailed placement, which stops on an unconstrained
+the write-buffer upset check with its bad case, the flow through detailed placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, the floorplan and scan check with its bad cases, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth floorplan pdn gplace scan dplace place` for the
 flow stages, `make cts groute droute finish route check-trunk` for the
-later stages (`make eco` for the routed ECO, outside the route), `make scan-sim xcheck` for the project's own checks,
+later stages (`make eco` for the routed ECO, outside the route), `make scan-sim xcheck upset` for the project's own checks,
 `make model` for the protocol models (outside CI). `REQ_ENTRIES` and
 `NUM_THREADS` are make variables (16 and 8). Build products go under
 `build/`.
