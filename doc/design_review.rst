@@ -2,8 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began,
-by working concrete cases through it. Each finding below was fixed in the
-plan, and each row names the bench run or the layout run that covers it.
+by working concrete cases through it, and a second time after the RTL
+freeze. Each finding of the first review was fixed in the plan. A finding
+of the second review was either already handled by the design or fixed in
+the specification and the RTL. Each row names the bench run, the check or
+the layout run that covers it.
 Bench runs are named by their plusargs. The last column gives the state
 of that coverage in the current tree.
 
@@ -150,3 +153,60 @@ of that coverage in the current tree.
      - Hold padding at the macro inputs is sized for 1.2 ns.
      - fast and slow hold after the clock tree and after routing
      - met after the tree (cts_r8); not routed
+   * - DR-17
+     - A full-line write of line L, or a merged partial write, issued
+       behind an older read of L while the check line stays resident. Its
+       check word reaches the bank before the read's first beat returns,
+       so the read's old data is decoded against the new check word.
+     - serious
+     - Already handled. A write issues only once every older read of its
+       line has read its check word, which the read then keeps for its
+       eight beats. A merged partial write is issued as a full-line write
+       under the same rule. The message model holds the rule and the
+       check-word contents.
+     - ``test=order``; message model
+     - TBD17
+   * - DR-18
+     - Two partial writes to one beat whose old value is uncorrectable in
+       DRAM. The second took its old beat from the first's slot or the
+       merge register without the poison, and overwrote the poisoned beat
+       with a valid check byte.
+     - serious
+     - Already handled. Within a chain the poison flag travels with the
+       merge register. A later partial write waits on its same-line link
+       until the first has issued, and then reads the line from DRAM,
+       whose beat carries the poisoned check byte. A poisoned beat is
+       stored with an all-zero strobe field.
+     - ``test=errors``; pipeline model
+     - TBD18
+   * - DR-19
+     - Check-line fills keep a bank busy for 8 or 16 cycles while
+       full-line writes finish a check word every 8 cycles, so a second
+       check word could overwrite the first in the write-holding register.
+     - serious
+     - Already handled. The egress reads beat 7 of a line only while the
+       holding register is empty. The bank occupancy with fills and
+       write-backs is stated in the microarchitecture.
+     - ``test=misses``
+     - TBD19
+   * - DR-20
+     - With only ``rst_n`` asserted, the AXI4-Lite slave accepted a write
+       of ``CHECK_BASE`` whose ``core_clk`` flip-flop the core reset held,
+       so the write was lost and traffic used the default base.
+     - serious
+     - Fixed. ``axi_awready`` and ``axi_wready`` are also reset by a copy
+       of the core reset synchronized to ``reg_clk``, so a write waits
+       until the release and is accepted at most 8 core cycles after it.
+     - ``test=reset_core``
+     - TBD20
+   * - DR-21
+     - A single upset in ``u_wbuf_par`` cleared the strobe of a waiting
+       partial write. The merge selected the old byte and its parity under
+       the same strobe, the merge parity compare passed, and the new byte
+       was lost without an alarm.
+     - serious
+     - Fixed. Each byte's parity is stored XOR its strobe, and the port-B
+       check compares data, strobe and parity together, so a flipped
+       strobe raises ``alarm_memory``.
+     - ``make upset``
+     - passes (cases a, b and e failed on the RTL before the fix)

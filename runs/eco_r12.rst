@@ -64,3 +64,51 @@ iterations (4,237 markers left at 40% of the second, about what the first
 detailed route of route_r12 had at that point). The run was then stopped
 by mistake, by a command meant for another run's ECO stage, so its end, its markers and its extracted timing were not seen. This is the
 way to try next.
+
+Attempt removing every signal wire, run to its end (eco_r19)
+------------------------------------------------------------
+
+``flow/eco.tcl`` of commit 24f93b1 removes every signal wire after the
+incremental global route. It ran on ``9_droute.odb`` of route_r18 (same
+figures as route_r12) at 8 threads in 2,643 s. The repair did as before,
+and the detailed route of the whole design from the guides finished in
+36 minutes with no DRT-1010 and no marker. Timing with the parasitics
+extracted afterwards got worse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - setup WNS, slow
+     - -1.828 ns
+     - -3.748 ns
+   * - setup TNS
+     - -536.73 ns
+     - -1316.09 ns
+   * - hold, slow and fast
+     - +0.080, +0.004 ns
+     - +0.226, +0.054 ns
+   * - router markers
+     - 0
+     - 0
+
+The worst path (``inject_bit[3]`` to ``sch_wd_data[15]``) runs through two
+buffers that ``repair_design`` inserted, ``load_slew27510`` and
+``load_slew27508``, both ``sg13g2_buf_1`` and placed next to the driver,
+each driving about 0.39 pF at a 2.1 to 2.4 ns slew:
+
+.. code-block:: text
+
+   4    0.386    2.428    1.837    3.543 ^ load_slew27510/X (sg13g2_buf_1)
+   2    0.403    2.078    1.728    5.765 v load_slew27508/X (sg13g2_buf_1)
+
+Neither cell is in route_r18. The nets that a new buffer drives had no
+parasitics during repair, since the SPEF knows only the old nets and the
+incremental global route gives the new ones wires only at its end, so the
+repair sized the buffers for pin loads alone. The removal of every wire
+works for the router. The repair still needs wire estimates for the nets
+it creates, or it must keep to sizing, so the stage stays outside
+``make route``.

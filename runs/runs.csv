@@ -31,3 +31,4 @@ route_r16,2026-12-23,d358a0a,groute,,,,122,,925870,,,kit-rule estimates with row
 route_r17,2026-12-23,502caf2,groute,,,,,,,,,rows M1 and M2 one row apart with the gap closed to Metal1-Metal4 routing over its two macro spans: global route still past 50 extra iterations; stopped
 route_r18,2026-12-23,1c031a2,final,-1.828,-536.73,0.025,0,0,933347.3,,53,abutted rows and kit-rule estimates at NUM_THREADS=6 (the figures of route_r12 again: global route 0 overflow in 12 iterations and -0.344 ns after repair; detailed route 72 min with one antenna round, no marker); routed by make signoff at 762ffe3 without the ECO
 signoff_r18,2026-12-23,762ffe3,signoff,-1.670,-361.4,0.025,0,2,933347.3,,53,make signoff at NUM_THREADS=6 on route_r18: SIGNOFF OPEN with 23 checks passing (gatesim and structure now among them); routing lvs drc slack electrical and record open and on the pending list; power 84.669 mW
+eco_r19,2026-12-23,24f93b1,eco,-3.748,-1316.09,0.054,,0,,,,flow/eco.tcl on the detailed route of route_r18 with every signal wire removed after the incremental global route: detailed route 36 min with no DRT-1010 and no marker; setup worse (was -1.828) because the 20 buffers of repair_design were sized as buf_1 with no parasitics for their new nets
