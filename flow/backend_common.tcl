@@ -150,10 +150,14 @@ proc set_backend_routing {} {
 # channels, the only way between bands A and B, so it keeps no reserve.
 # With 0.15 there, global routing of cts_r12 did not converge.
 
+# Every net between bands A and B crosses the wall of rows M1 and M2 in
+# C1 or C2, on Metal2 and Metal4 alone. With 0.65 on Metal2 the router
+# routed 1095 overflow over u_rbuf_hi and through C2 (route_r19), so
+# Metal2 and Metal3 keep less in reserve.
 proc layer_adjustments {} {
   set_global_routing_layer_adjustment Metal1 0.15
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
   set_global_routing_layer_adjustment Metal4 0.0
   set_global_routing_layer_adjustment Metal5 0.15
 }
