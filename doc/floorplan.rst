@@ -180,19 +180,25 @@ another macro.
 Channels
 --------
 
-C1 lies between x 702.83 and 902.88 (200.05 um) and C2 between 1322.83
-and 1466.88 (144.05 um), aligned in rows S and M1. Because ``u_cword_0``
-ends at x 784.48, the east 118.40 um of C1 stay open through row M2 to
-band B, and C2 is open there over its full width because ``u_cpar_0``
-starts at its east edge.
+C1 lies between x 712.43 and 952.32 (239.89 um) and C2 between 1372.27
+and 1556.16 (183.89 um), aligned in rows S and M1 (die coordinates of
+route_r20). Because ``u_cword_0`` ends at x 794.08, the east 158.24 um of
+C1 stay open through row M2 to band B, and C2 is open there over its full
+width because ``u_cpar_0`` starts at its east edge. East of ``u_cpar_0``,
+row M2 leaves 466 um free above ``u_rbuf_hi``, and band B logic is placed
+there.
 
-The band-to-band nets (check words both ways, buffer addresses, the north
-handshakes of the south datapath, scan, resets and alarms) number about
-400. At the 0.48 um pitch of Metal2 and Metal4, the open part of C1 offers
-2 x 246 vertical tracks and C2 offers 2 x 300, or about 1,090 in all. The
-Metal1 to TopMetal1 via stacks of the power grid take 4 um of every 75.6 um,
-and the clock spine takes a few Metal4 tracks in C2, which leaves more than
-twice the tracks that the nets need.
+Every net between band A and band B, or between band A and the free part
+of row M2, crosses rows M1 and M2 in C1 or C2 on Metal2 and Metal4, since
+the macros block Metal1 to Metal4 and Metal3 and Metal5 run horizontally.
+At the 0.48 um pitch the open part of C1 offers 329 tracks a layer and C2
+383. With the router's reserve of 0.65 on Metal2, global routing of the
+RTL of the second review did not converge. route_r19k was stopped after
+47 extra iterations, and route_r19, with a larger capacitance estimate,
+kept 1,095 overflow, 806 of its congested gcells without capacity on
+Metal4 over ``u_rbuf_hi``, on nets from band A to the cells above it. With
+a reserve of 0.5 on Metal2 and 0.4 on Metal3, the placement of route_r19k
+converged in 12 iterations (route_r20).
 
 The pin strip gives 108 horizontal tracks on Metal3 and on Metal5 each. The
 90 or so south pins under ``u_wbuf_lo`` reach channel C1 along it with
