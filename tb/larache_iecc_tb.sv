@@ -264,6 +264,8 @@ module larache_iecc_tb;
   int unsigned corrected_run;
   int unsigned longest_corrected_run;
   logic [31:0] last_corrected_cycle;
+  logic        watch_fills;
+  int          fill_overlaps;
 
   initial begin
     clk = 0;
@@ -290,6 +292,8 @@ module larache_iecc_tb;
     corrected_run = 0;
     longest_corrected_run = 0;
     last_corrected_cycle = 0;
+    watch_fills = 0;
+    fill_overlaps = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.299;
     if (!$value$plusargs("test=%s", test))
@@ -612,8 +616,17 @@ module larache_iecc_tb;
         if (corrected_run > longest_corrected_run)
           longest_corrected_run = corrected_run;
       end
+      if (watch_fills && sch_wd_valid && sch_wd_ready && sch_wd_last && fill_beat())
+        fill_overlaps++;
     end
   end
+
+  // Looked up under an if of its own, because reading a missing key would insert it.
+  function automatic logic fill_beat();
+    if (!sch_rd_valid || !u_reference.sch_reads.exists(sch_rd_id))
+      return 0;
+    return u_reference.in_region(u_reference.sch_reads[sch_rd_id]);
+  endfunction
 
   function automatic logic listed(input int values [$], input int value);
     foreach (values[i])
@@ -793,6 +806,8 @@ module larache_iecc_tb;
     int first_record;
     int presented;
     int returned;
+    int stream;
+    int stream_writes;
     logic [23:0] target;
 
     base = 24'h40_0000;
@@ -979,11 +994,88 @@ module larache_iecc_tb;
     wait_cycles(300);
     u_arbiter.beat_gap = 0;
     wait_idle();
+
+    // check-line fills into way 0 beside full-line writes on way 0
+    // A core reset empties every set, so the first check line of a set takes way 0 and the second
+    // way 1, and a third evicts way 0 as the least recently used. In rounds 0 and 2 three
+    // back-to-back writes to set 0 hand their check words to bank 0 while a request of set s
+    // fills way 0 of that set, sent s - 1 cycles after them to sweep the fill across the words.
+    // The three lines are read before they are written again, because a later write would
+    // replace a lost check word.
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(8);
+    reg_write(CHECK_BASE_ADDR, {8'h0, base});
+    u_scheduler.round_trip = 4;
+    u_scheduler.jitter = 0;
+    stream = conflict_group(0, 8);
+    write_full(line_of(stream, 0), random_line());
+    wait_idle();
+    stream_writes = 0;
+    fill_overlaps = 0;
+    for (int round = 0; round < 3; round++) begin
+      commands_seen = u_scheduler.commands.size();
+      watch_fills = round != 1;
+      for (int s = 1; s < 32; s++) begin
+        target = line_of(conflict_group(s, 8 + round), s % 8);
+        if (round != 1) begin
+          for (int k = 0; k < 3; k++)
+            write_full(line_of(stream, (3 * s + k) % 8), random_line());
+          stream_writes += 3;
+          wait_cycles(s - 1);
+        end
+        if (round == 1 || (round == 2 && s % 2 == 0))
+          read_line(target);
+        else
+          write_full(target, random_line());
+        if (round != 1) begin
+          wait_cycles(41 - s);
+          for (int k = 0; k < 3; k++)
+            read_line(line_of(stream, (3 * s + k) % 8));
+          wait_idle();
+        end
+      end
+      wait_idle();
+      watch_fills = 0;
+      for (int s = 0; s < 32; s++) begin
+        found = 0;
+        for (int c = commands_seen; c < u_scheduler.commands.size(); c++)
+          if (u_scheduler.commands[c].write && u_scheduler.commands[c].addr == base + (DATA_BASE >> 3) + conflict_group(s, 8))
+            found = 1;
+        if (found != (round == 2 && s > 0))
+          fail($sformatf("set %0d: the check line in way 0 %s written back in fill round %0d", s,
+                         found ? string'("was") : string'("was not"), round));
+      end
+    end
+    $display("misses: %0d stream writes beside %0d check-line fills, %0d lines ended on sch_wd during a fill",
+             stream_writes, u_reference.check_fills, fill_overlaps);
+    if (fill_overlaps == 0)
+      fail("no line ended on sch_wd while a check-line fill was returning");
+    for (int m = 0; m < 8; m++)
+      read_line(line_of(stream, m));
+    for (int s = 1; s < 32; s++) begin
+      read_line(line_of(conflict_group(s, 8), s % 8));
+      if (s % 2 == 1)
+        read_line(line_of(conflict_group(s, 10), s % 8));
+    end
+    wait_idle(20000);
+    reg_expect(CORRECTED_COUNT_ADDR, 0);
+    reg_expect(UNCORRECTABLE_COUNT_ADDR, 0);
+    defaults();
   endtask
 
   task automatic test_order();
     logic [23:0] line;
     logic [23:0] other;
+    int gaps [5] = '{0, 1, 2, 4, 0};
+    int read_accept;
+    int read_tag;
+    int read_return;
+    int write_offer;
+    string kind;
 
     u_scheduler.round_trip = 24;
     for (int m = 0; m < 8; m++) begin
@@ -1079,6 +1171,68 @@ module larache_iecc_tb;
     u_scheduler.round_trip = 24;
     u_scheduler.jitter = 8;
 
+    // write behind an older read of its line
+    // The read leaves with a round trip of 90 cycles, which is then cut to 8, so that the old-line
+    // read of a partial write comes back and merges long before the older read returns. The last
+    // gap of each kind holds sch_cmd low, so that the write is complete before the read is issued.
+    line = line_of(24'h335, 2);
+    write_full(line, random_line());
+    wait_idle();
+    clear_events();
+    u_scheduler.jitter = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      u_scheduler.round_trip = 90;
+      read_accept = -1;
+      read_tag = -1;
+      read_return = -1;
+      write_offer = -1;
+      read_line(line);
+      for (int t = 0; t < 600 && write_offer < 0; t++) begin
+        @(posedge clk);
+        if (read_tag >= 0)
+          u_scheduler.round_trip = 8;
+        if (read_accept < 0 && arb_rc_valid && arb_rc_ready && arb_rc_addr == line) begin
+          read_accept = t;
+          if (trial % 5 == 4)
+            u_scheduler.cmd_hold_low = 1;
+        end
+        if (read_accept >= 0 && t == read_accept + gaps[trial % 5]) begin
+          if (trial < 5)
+            write_full(line, random_line());
+          else
+            write_partial(line, random_line(), {8{8'h02}});
+        end
+        if (read_accept >= 0 && t == read_accept + 30)
+          u_scheduler.cmd_hold_low = 0;
+        if (read_tag < 0 && sch_cmd_valid && sch_cmd_ready && !sch_cmd_write && sch_cmd_addr == line)
+          read_tag = int'(sch_cmd_id);
+        if (read_return < 0 && read_tag >= 0 && sch_rd_valid && int'(sch_rd_id) == read_tag)
+          read_return = t;
+        if (sch_cmd_valid && sch_cmd_write && sch_cmd_addr == line)
+          write_offer = t;
+        if (arb_wc_valid && arb_wc_ready && arb_wc_addr == line)
+          read_line(line);
+      end
+      u_scheduler.cmd_hold_low = 0;
+      if (write_offer < 0)
+        fail($sformatf("write behind a read, trial %0d: the write never appeared on sch_cmd", trial));
+      else if (read_return < 0)
+        fail($sformatf("write behind a read, trial %0d: the write appeared on sch_cmd %0d cycles after the read's acceptance, before the read returned",
+                       trial, write_offer - read_accept));
+      else if (write_offer < read_return + 3)
+        fail($sformatf("write behind a read, trial %0d: the write appeared on sch_cmd %0d cycles after the read's first sch_rd beat (at least 3)",
+                       trial, write_offer - read_return));
+      kind = trial < 5 ? "full-line" : "partial";
+      $display("order: write behind a read, %s write, gap %0d%s: read returned %0d cycles and write offered %0d cycles after the read's acceptance",
+               kind, gaps[trial % 5], trial % 5 == 4 ? string'(" behind a held sch_cmd") : string'(""),
+               read_return - read_accept, write_offer - read_accept);
+      wait_idle();
+    end
+    reg_expect(CORRECTED_COUNT_ADDR, 0);
+    reg_expect(UNCORRECTABLE_COUNT_ADDR, 0);
+    u_scheduler.round_trip = 24;
+    u_scheduler.jitter = 8;
+
     // one line hammered from both sides
     line = line_of(24'h332, 4);
     for (int i = 0; i < 40; i++) begin
@@ -1167,7 +1321,11 @@ module larache_iecc_tb;
   task automatic test_errors();
     logic [23:0] lines [8];
     logic [63:0] mask;
+    logic [23:0] line;
+    logic offered;
     int first_bit;
+    int commands_seen;
+    int line_reads;
     for (int i = 0; i < 8; i++)
       lines[i] = line_of(24'h550 + i, i);
 
@@ -1316,6 +1474,57 @@ module larache_iecc_tb;
     reg_expect(CORRECTED_COUNT_ADDR, 320);
     reg_expect(UNCORRECTABLE_COUNT_ADDR, 320);
     reg_expect(INPUT_COUNT_ADDR, 320);
+    clear_events();
+
+    // poison across two partial writes of beat 3
+    // Byte 0 and then byte 1 of the uncorrectable beat are written in one merge chain, then with
+    // the second write sent while the first waits merged behind a held sch_cmd, then after the
+    // first has reached DRAM. Every write leaves the beat poisoned, so with the read the count is 3.
+    u_scheduler.jitter = 0;
+    for (int timing = 0; timing < 3; timing++) begin
+      line = line_of(24'h578, timing);
+      write_full(line, random_line());
+      wait_idle();
+      clear_events();
+      plant(line, 3, (64'd1 << 37) | (64'd1 << 50));
+      commands_seen = u_scheduler.commands.size();
+      u_scheduler.round_trip = timing == 0 ? 40 : 20;
+      write_partial(line, random_line(), 64'h0000_0000_0100_0000);
+      if (timing == 1) begin
+        offered = 0;
+        for (int t = 0; t < 400 && !offered; t++) begin
+          @(posedge clk);
+          if (sch_cmd_valid && sch_cmd_ready && !sch_cmd_write && sch_cmd_addr == line)
+            u_scheduler.cmd_hold_low = 1;
+          offered = u_scheduler.cmd_hold_low && sch_cmd_valid && sch_cmd_write && sch_cmd_addr == line;
+        end
+        if (!offered)
+          fail("the first partial write over the poisoned beat never reached sch_cmd");
+      end else if (timing == 2) begin
+        wait_idle();
+      end
+      write_partial(line, random_line(), 64'h0000_0000_0200_0000);
+      if (timing == 1) begin
+        wait_cycles(40);
+        u_scheduler.cmd_hold_low = 0;
+      end
+      wait_idle();
+      read_line(line);
+      wait_idle();
+      line_reads = 0;
+      for (int c = commands_seen; c < u_scheduler.commands.size(); c++)
+        if (!u_scheduler.commands[c].write && u_scheduler.commands[c].addr == line)
+          line_reads++;
+      if (line_reads != (timing == 0 ? 2 : 3))
+        fail($sformatf("poison timing %0d: %0d scheduler reads of the line for two partial writes and a read, expected %0d",
+                       timing, line_reads, timing == 0 ? 2 : 3));
+      reg_expect(UNCORRECTABLE_COUNT_ADDR, 3);
+      reg_expect(CORRECTED_COUNT_ADDR, 0);
+      reg_expect(UNCORRECTABLE_LOG_ADDR, {8'hC3, line});
+      reg_expect(ALARM_STATUS_ADDR, 32'h4);
+      check_registers();
+    end
+    defaults();
     clear_events();
   endtask
 
@@ -1467,6 +1676,7 @@ module larache_iecc_tb;
     int release_cycle;
     int write_accept;
     int read_accept;
+    int ready_cycle;
 
     reg_write(CHECK_BASE_ADDR, 32'h0040_0000);
     write_full(line_of(24'h770, 0), random_line());
@@ -1579,6 +1789,96 @@ module larache_iecc_tb;
                      read_accept - release_cycle));
     wait_idle();
     check_registers();
+
+    // register write while only the core domain is in reset
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(4);
+    first_access_done = 0;
+    fork
+      begin
+        u_axi.access(1, CHECK_BASE_ADDR, 32'h0020_0000, 4'hF, first_access);
+        first_access_done = 1;
+      end
+    join_none
+    ready_cycle = -1;
+    for (int t = 0; t < 80; t++) begin
+      @(posedge clk);
+      if (ready_cycle < 0 && (axi_awready || axi_wready))
+        ready_cycle = int'(cycle);
+    end
+    if (ready_cycle >= 0 || first_access_done)
+      fail($sformatf("CHECK_BASE write taken while rst_n was low (axi_awready or axi_wready high at cycle %0d, write %s)",
+                     ready_cycle, first_access_done ? string'("completed") : string'("still waiting")));
+    @(negedge clk);
+    rst_n = 1;
+    release_cycle = int'(cycle);
+    check_base_write(release_cycle, 24'h20_0000, 24'h7C0);
+
+    // register writes started just after the release
+    for (int offset = 0; offset < 4; offset++) begin
+      @(negedge clk);
+      rst_n = 0;
+      wait_cycles(6);
+      @(negedge clk);
+      rst_n = 1;
+      release_cycle = int'(cycle);
+      wait_cycles(offset);
+      first_access_done = 0;
+      fork
+        begin
+          u_axi.access(1, CHECK_BASE_ADDR, 32'h0028_0000 + 32'h8_0000 * offset, 4'hF, first_access);
+          first_access_done = 1;
+        end
+      join_none
+      check_base_write(release_cycle, 24'h28_0000 + 24'h8_0000 * offset, 24'h7C2 + 2 * offset);
+    end
+  endtask
+
+  // A write waiting at the release must be accepted within 8 core cycles of it. A write presented
+  // later needs two reg_clk edges after its valids, so its window ends 4 core cycles after them
+  // if that is later.
+  task automatic check_base_write(input int release_cycle, input logic [23:0] base, input logic [23:0] group);
+    access_t result;
+    int limit;
+    int commands_seen;
+    int fills;
+    logic [23:0] expected;
+
+    for (int t = 0; t < 40 && !first_access_done; t++)
+      @(posedge clk);
+    result = first_access;
+    limit = release_cycle + 8;
+    if (int'(result.presented) + 4 > limit)
+      limit = int'(result.presented) + 4;
+    if (!first_access_done)
+      fail($sformatf("CHECK_BASE write %h not completed 40 cycles after rst_n rose", base));
+    else if (result.aborted || result.resp != 2'b00)
+      fail($sformatf("CHECK_BASE write %h aborted %0d, response %b", base, result.aborted, result.resp));
+    else if (int'(result.accepted) < release_cycle || int'(result.accepted) > limit)
+      fail($sformatf("CHECK_BASE write %h accepted %0d core cycles after rst_n rose (window 0 to %0d)",
+                     base, int'(result.accepted) - release_cycle, limit - release_cycle));
+    $display("reset_core: CHECK_BASE write %h presented %0d and accepted %0d core cycles after rst_n rose", base,
+             int'(result.presented) - release_cycle, int'(result.accepted) - release_cycle);
+    reg_expect(CHECK_BASE_ADDR, {8'h0, base});
+
+    // the fills of new check lines use the new base
+    commands_seen = u_scheduler.commands.size();
+    write_full(line_of(group, 0), random_line());
+    read_line(line_of(group + 1, 0));
+    read_line(line_of(group, 0));
+    wait_idle();
+    fills = 0;
+    expected = base + (line_of(group, 0) >> 3);
+    for (int c = commands_seen; c < u_scheduler.commands.size(); c++) begin
+      if (u_scheduler.commands[c].addr >= DATA_BASE)
+        continue;
+      fills++;
+      if (u_scheduler.commands[c].addr != expected && u_scheduler.commands[c].addr != expected + 1)
+        fail($sformatf("check line at DRAM line %h after CHECK_BASE was written with %h", u_scheduler.commands[c].addr, base));
+    end
+    if (fills != 2)
+      fail($sformatf("%0d check-line accesses for two new check lines after CHECK_BASE was written with %h", fills, base));
   endtask
 
   task automatic test_reset_reg();
