@@ -165,7 +165,7 @@ of that coverage in the current tree.
        under the same rule. The message model holds the rule and the
        check-word contents.
      - ``test=order``; message model
-     - TBD17
+     - passes: full-line and partial writes behind an issued read at gaps of 0 to 4 cycles and behind a held ``sch_cmd``
    * - DR-18
      - Two partial writes to one beat whose old value is uncorrectable in
        DRAM. The second took its old beat from the first's slot or the
@@ -178,17 +178,20 @@ of that coverage in the current tree.
        whose beat carries the poisoned check byte. A poisoned beat is
        stored with an all-zero strobe field.
      - ``test=errors``; pipeline model
-     - TBD18
+     - passes: the two writes in one chain, with the second behind a held ``sch_cmd``, and after the first reached DRAM
    * - DR-19
-     - Check-line fills keep a bank busy for 8 or 16 cycles while
-       full-line writes finish a check word every 8 cycles, so a second
-       check word could overwrite the first in the write-holding register.
+     - Check-line fills keep a bank busy for 8 cycles, or 16 back to
+       back, while full-line writes finish a check word every 8 cycles, so
+       a second check word could overwrite the first in the write-holding
+       register.
      - serious
      - Already handled. The egress reads beat 7 of a line only while the
-       holding register is empty. The bank occupancy with fills and
-       write-backs is stated in the microarchitecture.
+       holding register is empty. Two fills never follow back to back,
+       because the miss engine handles one miss at a time. The bank
+       occupancy with fills and write-backs is stated in the
+       microarchitecture.
      - ``test=misses``
-     - TBD19
+     - passes: fills into way 0 swept over 0 to 30 cycles against three full-line writes to way 0
    * - DR-20
      - With only ``rst_n`` asserted, the AXI4-Lite slave accepted a write
        of ``CHECK_BASE`` whose ``core_clk`` flip-flop the core reset held,
@@ -198,7 +201,7 @@ of that coverage in the current tree.
        of the core reset synchronized to ``reg_clk``, so a write waits
        until the release and is accepted at most 8 core cycles after it.
      - ``test=reset_core``
-     - TBD20
+     - passes; on the RTL before the fix the write was taken during the reset and lost
    * - DR-21
      - A single upset in ``u_wbuf_par`` cleared the strobe of a waiting
        partial write. The merge selected the old byte and its parity under
@@ -208,5 +211,5 @@ of that coverage in the current tree.
      - Fixed. Each byte's parity is stored XOR its strobe, and the port-B
        check compares data, strobe and parity together, so a flipped
        strobe raises ``alarm_memory``.
-     - ``make upset``
+     - ``make upset`` (the testbench cannot reach the macro's bits)
      - passes (cases a, b and e failed on the RTL before the fix)

@@ -518,11 +518,13 @@ Arbitration
 
 A check-word bank is busy for one cycle of each line read that uses it,
 for eight cycles of each fill and of each write-back, and for one cycle of
-each held check word. Fills return on ``sch_rd`` without back-pressure, so
-two fills of one way back to back keep its bank from the holding register
-for 16 cycles. The egress reads beat 7 of a line only while the holding
-register is empty, so a finished check word waits in the holding register
-and the next one is held back at its last beat, never overwritten.
+each held check word. Fills return on ``sch_rd`` without back-pressure.
+The miss engine handles one miss at a time, and its write-back and its
+fill are a round trip apart, so a bank is taken from the holding register
+for at most one fill or write-back of eight cycles at a time. The egress
+reads beat 7 of a line only while the holding register is empty, so a
+finished check word waits in the holding register and the next one is
+held back at its last beat, never overwritten.
 
 Scheduler ids
 -------------

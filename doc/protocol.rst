@@ -427,13 +427,14 @@ and every read is checked against the reference model.
    * - covers
      - stimulus and expected result
    * - M1
-     - Read of ``A`` (id 1), then in the next cycle a full-line write of
+     - Read of ``A``, then after 0, 1, 2 or 4 cycles a full-line write of
        ``A`` with new data, then the same with a partial write (strobes of
-       byte 1 only). The scheduler returns the read 40 cycles after the
-       write's ``sch_wd_last``. The read returns the old data with
-       ``arb_rr_corrected`` and ``arb_rr_error`` low, and the write command
-       appears on ``sch_cmd`` no earlier than 3 cycles after the read's
-       first ``sch_rd`` beat.
+       byte 1 only), and once more behind a held ``sch_cmd``. The read's
+       round trip is 90 cycles and later ones 8, so the write could finish
+       long before the read returns. The read returns the old data with
+       ``arb_rr_corrected`` and ``arb_rr_error`` low, a later read returns
+       the new data, and the write command appears on ``sch_cmd`` no
+       earlier than 3 cycles after the read's first ``sch_rd`` beat.
    * - DR-02
      - Full-line write of ``A``, then a read of ``A``. The scheduler returns
        the read in the cycle after ``sch_wd_last`` while reads of ``B``
@@ -455,19 +456,20 @@ and every read is checked against the reference model.
        accepted after the third read appear on ``sch_cmd`` before the read
        of the third check line. The third read returns correct data.
    * - P1
-     - A read that misses, so that a check-line fill writes the bank for 8
-       cycles, and during the fill two full-line writes of ``A`` back to
-       back with ``sch_wd_ready`` high. The last beat of the second line is
-       held until the first check word is in the bank, and reads of ``A``
-       return the second write's data, clean.
+     - Reads that miss in every set, so that check-line fills write bank
+       0 for 8 cycles each (way 0 invalid, then least recently used), and
+       around each fill three full-line writes of lines whose check line
+       is in way 0, the fill swept over 0 to 30 cycles against them. Every
+       line written reads back with the last data, clean.
    * - forward, issue
      - Two partial writes of ``A`` with disjoint strobes, back to back,
        ``sch_wd_ready`` high from the start of the merge so that egress
        starts at the earliest cycle. Both line writes on ``sch_wd`` carry
        the merged data, and no parity alarm is raised.
    * - poison
-     - Double-bit error injected in beat 3 of ``A``, then two partial writes
-       of ``A`` that each strobe half of beat 3 and one of them byte 0 of
-       every other beat. Beat 3 of both line writes carries the computed
-       check byte XOR 0x03, a read of ``A`` returns ``arb_rr_error`` on beat
-       3 only, and ``alarm_uncorrectable`` rises.
+     - Double-bit error planted in beat 3 of ``A``, then two partial writes
+       of ``A``, one strobing byte 0 and one byte 1 of beat 3: in one
+       chain, with the second sent while the first waits behind a held
+       ``sch_cmd``, and after the first has reached DRAM. A read of ``A``
+       returns ``arb_rr_error`` on beat 3 only, the uncorrectable count and
+       log show the poisoned beats, and ``alarm_uncorrectable`` rises.
