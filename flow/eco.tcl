@@ -18,6 +18,17 @@ proc extract {} {
 extract
 report_slacks $summary routed
 
+# Nets that repair creates have no extracted parasitics, and repair sized
+# their buffers for pin loads alone (eco_r19). After each repair the new
+# nets get the global route's estimate, and every net that the SPEF knows
+# gets its extracted values back.
+proc annotate {} {
+  estimate_parasitics -global_routing
+  foreach role {slow fast} {
+    read_spef -corner $role $::out_dir/parasitics_eco/$role.spef
+  }
+}
+
 # The router's incremental session opens before the edits: repair_timing
 # on a routed database without it stopped on signal 11 (droute_r12). A
 # full global route comes first, since the incremental session on a
@@ -63,9 +74,17 @@ foreach bterm [$block getBTerms] {
 
 
 # repair with extracted parasitics: slew and capacitance first, then setup
-# and hold
+# and hold on the new nets' estimates
 repair_design
-repair_timing -setup -setup_margin 0.03 -max_utilization 70
+detailed_placement
+global_route -end_incremental -allow_congestion
+annotate
+global_route -start_incremental
+# Moves that rebuild a net from the global route stopped on nets of the
+# incremental session (RSZ-0074 in rebuffering, signal 11 in buffer
+# removal), and rebuffering had inserted nothing before (RSZ-0075), so
+# setup repair only sizes and swaps pins.
+repair_timing -setup -setup_margin 0.03 -max_utilization 70 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.06 -max_utilization 70
 detailed_placement
 check_placement
@@ -157,7 +176,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/9_eco_congestion_repaired.rpt
 
 # The incremental global route leaves wires with diagonal steps at
 # off-grid pins (macro and port pins) of the nets that it routed, and the

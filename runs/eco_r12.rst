@@ -112,3 +112,46 @@ repair sized the buffers for pin loads alone. The removal of every wire
 works for the router. The repair still needs wire estimates for the nets
 it creates, or it must keep to sizing, so the stage stays outside
 ``make route``.
+
+Attempt with estimates for the new nets (eco_r20)
+-------------------------------------------------
+
+The stage now closes the incremental session after ``repair_design``,
+estimates every net from the global route and reads the SPEF back over
+the nets that it knows, so that setup repair sees the new nets with wires.
+Setup repair keeps to sizing and pin swaps, since its rebuffering stopped
+on a net of the incremental session (RSZ-0074) and its buffer removal
+crashed (signal 11 in ``stitchTrees``). Both incremental routes allow
+congestion, since the second stopped on GRT-0116 without it. Run on
+``9_droute.odb`` of route_r18 at 6 threads, beside another route at 8,
+in 4,187 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - eco_r19
+     - eco_r20
+   * - buffers from ``repair_design``
+     - 20
+     - 99
+   * - setup after repair, estimated
+     - -0.256 ns
+     - -0.024 ns
+   * - setup WNS after the detailed route, extracted
+     - -3.748 ns
+     - -3.616 ns
+   * - setup TNS
+     - -1316.09 ns
+     - -970.09 ns
+   * - router markers
+     - 0
+     - 0
+
+The worst path again runs through a buffer of ``repair_design``,
+``wire27554`` (``sg13g2_buf_1``, 0.567 pF at a 3.6 ns slew). Its net was
+estimated low from the incremental global route as well, so repair sized
+nothing on it. The new nets' estimates cannot be trusted in this session,
+and the next attempt should keep ``repair_design`` from buffering and fix
+slew by sizing alone. The stage stays outside ``make route``.
