@@ -34,5 +34,5 @@ signoff_r18,2026-12-23,762ffe3,signoff,-1.670,-361.4,0.025,0,2,933347.3,,53,make
 eco_r19,2026-12-23,24f93b1,eco,-3.748,-1316.09,0.054,,0,,,,flow/eco.tcl on the detailed route of route_r18 with every signal wire removed after the incremental global route: detailed route 36 min with no DRT-1010 and no marker; setup worse (was -1.828) because the 20 buffers of repair_design were sized as buf_1 with no parasitics for their new nets
 route_r19,2026-12-23,aebe970,groute,,,,1095,,903611.1,54439,,RTL of the second review with the wire capacitance estimate at 0.192 fF/um (cts: setup -0.016 slow after repair; hold 0.092 slow and 0.050 fast): global route kept 1095 overflow after 50 extra iterations and dropped the trunk rule on clock_spine (GRT-0273); 806 of 1037 congested gcells have no capacity, on Metal4 over u_rbuf_hi and in C2, on nets from band A to the free part of row M2 east of u_cpar_0
 route_r19k,2026-12-23,36b4d39,groute,,,,,,888437.3,53416,,as route_r19 with the kit-rule estimates (the capacitance commit reverted): global route still past 47 extra iterations where route_r18 of the old RTL converged in 12; stopped
-eco_r20,2026-12-23,uncommitted,eco,-3.616,-970.09,0.052,,0,,,,flow/eco.tcl with global-route estimates for the nets that repair_design created and setup repair by sizing only (estimated -0.024 ns after repair): detailed route clean, extracted setup still worse than before the ECO (-1.828) through a buf_1 of repair_design driving 0.567 pF
+eco_r20,2026-12-23,f597333,eco,-3.616,-970.09,0.052,,0,,,,flow/eco.tcl with global-route estimates for the nets that repair_design created and setup repair by sizing only (estimated -0.024 ns after repair): detailed route clean, extracted setup still worse than before the ECO (-1.828) through a buf_1 of repair_design driving 0.567 pF
 route_r21,2026-12-23,761add3,groute,,,,108,,903611.1,54439,,as route_r19 (capacitance estimate 0.192 fF/um) with the Metal2 reserve at 0.5 and Metal3 at 0.4: global route kept 108 overflow after 50 extra iterations
