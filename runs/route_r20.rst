@@ -96,9 +96,6 @@ most of its detailed route.
    * - extracted hold, slow and fast
      - +0.140, +0.025 ns
      - +0.107, +0.018 ns
-   * - clock skew, slow
-     - 0.305 ns
-     - 0.285 ns
    * - cells, cell area
      - 933,347 um2
      - 55,797, 934,443 um2
