@@ -12,7 +12,7 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run route_r18 (flow/picture.py,
+The picture shows the routed design of run route_r20 (flow/picture.py,
 `make picture-routed`): the write buffer in row S at the bottom, the
 read-return buffer and the first check-word bank in rows M1 and M2, the
 second bank in row N at the top, and the logic in bands A and B between
@@ -23,36 +23,39 @@ them.
 The placed design of run place_r8, drawn by the same script (`make
 picture`).
 
-**The design is not signed off.** `make signoff` ran to its end once
-(signoff_r18, `make signoff NUM_THREADS=6` at commit 762ffe3): synthesis
-to GDS, the project's own checks and the whole sign-off run. In it, setup
-(-1.670 ns at the slow corner, 915 endpoints), electrical (slew and SRAM
-output load), routing and LVS (one VDD-VSS short where rows M1 and M2
-abut), DRC and the trunk report fail; gate-level simulation, structure,
-mutants and coverage pass. signoff/pending lists each with its figure, and
-runs/signoff_r18.rst says what the reports showed. The routed ECO stage
-(`make eco`) repairs but its detailed route still stops (DRT-1010), so it
-is outside `make route`; runs/eco_r12.rst records each attempt.
+**The design is not signed off.** The RTL of the second design review
+(commit 0a0967c) was routed by `make route NUM_THREADS=8` at d233b38
+(route_r20), and the project's own checks and the whole sign-off run then
+ran side by side on that build from commit 55507a1, whose flow files are
+the same (signoff_r20, runs/signoff_r20.rst). In it, setup (-1.897 ns at
+the slow corner, 834 endpoints) and reset recovery (-0.519 ns, 304
+endpoints), electrical (slew and SRAM output load), routing and LVS (one
+VDD-VSS short where rows M1 and M2 abut), DRC and the trunk report fail;
+gate-level simulation, structure, mutants and coverage pass.
+signoff/pending lists each with its figure. The routed ECO stage (`make
+eco`) now routes clean, but the buffers that it inserts are sized without
+wire parasitics and setup comes out worse, so it is outside `make route`
+(runs/eco_r12.rst).
 
 ## Targets and results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | routed WNS -1.670 ns, 915 endpoints (sign-off) | 762ffe3, signoff_r18 |
+| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | routed setup WNS -1.897 ns, 834 endpoints; recovery -0.519 ns, 304 endpoints (sign-off) | 55507a1 on route_r20, signoff_r20 |
 | placed setup slack for the trial netlist | >= -0.37 ns | -0.114 ns | 15e148c, place_r12 |
-| setup and hold after the clock tree | >= 0 | setup 0.009 ns slow; hold 0.056 ns (slow and fast); skew 0.305 ns slow | 15e148c, cts_r12 |
-| size | about 31,000 cells | 42,040 cells without buffers at `REQ_ENTRIES` = 16 | 15e148c, 2_floorplan of place_r12 |
-| utilization | 52% | 52.0% placed; 53% routed (cells 933,347 um2, macros 742,723 um2) | 15e148c, place_r12; route_r18 |
+| setup and hold after the clock tree | >= 0 | setup 0.008 ns slow; hold 0.063 ns slow and 0.050 ns fast | d233b38, route_r20 |
+| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16 | 0a0967c, 1_synth of route_r20 |
+| utilization | 52% | 52.0% placed (place_r12); 53.3% routed (cells 934,443 um2, macros 742,723 um2) | 15e148c, place_r12; d233b38, route_r20 |
 | outline | about 1.6:1 | core 2249.76 x 1398.60 um (1.61:1) | 15e148c, place_r12 |
-| write throughput | >= 1.0 beat a cycle | 1.000 | 45048c6, bench `test=workload` |
-| read throughput | >= 1.0 beat a cycle | 1.000 | 45048c6, bench `test=workload` |
-| read hit latency | <= 5 cycles | 5 | 45048c6, bench `test=workload` |
-| mutants | 85% of 30, 70% of 20 in control | passed | 762ffe3, signoff_r18 |
-| coverage | 90% of lines and branches | passed | 762ffe3, signoff_r18 |
-| gate-level simulation | every run from every start | 24 of 24 | 762ffe3, signoff_r18 |
-| signal layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no overflow, no router marker | 762ffe3, route_r18 |
-| clock trunk | Metal4 and Metal5 at double width | all trunk wire at double width, 1093 failures of the trunk report on Metal2 and Metal3 pin access | 762ffe3, route_r18 |
-| static IR drop | 3% per rail | passed | 762ffe3, signoff_r18 |
+| write throughput | >= 1.0 beat a cycle | 1.000 | 55507a1, signoff_r20 bench `test=workload` |
+| read throughput | >= 1.0 beat a cycle | 1.000 | 55507a1, signoff_r20 bench `test=workload` |
+| read hit latency | <= 5 cycles | 5 | 55507a1, signoff_r20 bench `test=workload` |
+| mutants | 85% of 30, 70% of 20 in control | passed | 55507a1, signoff_r20 |
+| coverage | 90% of lines and branches | passed | 55507a1, signoff_r20 |
+| gate-level simulation | every run from every start | 24 of 24 | 55507a1, signoff_r20 |
+| signal layers | Metal1 to Metal5 | routed on Metal1 to Metal5, no overflow, no router marker | d233b38, route_r20 |
+| clock trunk | Metal4 and Metal5 at double width | all trunk wire at double width, 1244 failures of the trunk report on Metal2 and Metal3 pin access | d233b38, route_r20 |
+| static IR drop | 3% per rail | passed | 55507a1, signoff_r20 |
 
 ## Closed and open
 
@@ -64,7 +67,8 @@ shift simulation through every chain and the four-state reset check.
 
 **RTL freeze** is declared from commit 5a6a958 on: from then on an RTL
 change needs a reason from a report, a review or a failing test, and CI
-runs coverage as well. The gate-level fault that held it back was in the
+runs coverage as well. The RTL has changed once since, at commit 0a0967c,
+for the two faults of the second design review (DR-20 and DR-21). The gate-level fault that held it back was in the
 bench, not the RTL: the scheduler model read a never-written DRAM line
 through a conditional operator, which Verilator evaluates on both arms, so
 the missing key was inserted with the simulator's random or all-ones
@@ -72,11 +76,20 @@ initial value. The twelve bench runs pass from zero, random and all-ones
 starts, and the gate-level runs pass on the synthesised and routed
 netlists.
 
-Open, in `signoff/pending` where sign-off judges them: routed setup and
-slew (the ECO's detailed route), the supply short and the NW.b1 markers
-where rows M1 and M2 abut (a gap between the rows made global routing
-congested, doc/floorplan.rst), and the trunk report. The design review
-table (doc/design_review.rst) gives the state of each review finding.
+The second design review (DR-17 to DR-21 in doc/design_review.rst) is
+closed: three cases were already handled and have directed bench
+sequences now, and two were fixed in the RTL (a register write waits out
+a core-only reset, and the write buffer's strobes are covered by its
+parity check, shown by `make upset`).
+
+Open, in `signoff/pending` where sign-off judges them: routed setup,
+recovery and slew (the ECO's repair), the supply short and the NW.b1
+markers where rows M1 and M2 abut, and the trunk report. A gap of one row
+between rows M1 and M2 clears the short and the markers, and with the
+lower Metal2 reserve its global route now converges (route_r22,
+doc/floorplan.rst), but it has not been routed to GDS and signed off. The
+design review table (doc/design_review.rst) gives the state of each
+review finding.
 
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
