@@ -65,7 +65,7 @@ of that coverage in the current tree.
        latch retimes it. The gating check is timed.
      - every bench run through its AXI master; gating check in sign-off
        timing
-     - bench passes; sign-off timing not run
+     - bench passes; gating check passes in sign-off (signoff_r20)
    * - DR-06
      - ``reg_rst_n`` alone returned the check-region base to its reset
        value under traffic, so write-backs overwrote data lines.
@@ -122,14 +122,16 @@ of that coverage in the current tree.
      - ``u_cword_0`` is placed flush west so that about 120 um of C1 stays
        open, and ``u_cpar_0`` is placed east of C2.
      - floorplan check in CI; global-route congestion
-     - floorplan check passes; global route overflows (groute_r8)
+     - floorplan check passes; global route without overflow with the
+       Metal2 reserve at 0.5 (route_r20)
    * - DR-13
      - A 20 um south pin strip gave too few tracks for the pins under
        ``u_wbuf_lo`` to reach a channel.
      - moderate
      - The pin strip is about 45 um deep.
      - global-route overflow of the first routed run
-     - open: 1,440 overflowed edges in groute_r8
+     - passes: no overflow in route_r20 (1,440 overflowed edges in
+       groute_r8)
    * - DR-14
      - The cycle budget left out scan setup and the clock derates, so a
        path built to 6.30 ns of cell delay missed by about 0.7 ns.
@@ -137,7 +139,8 @@ of that coverage in the current tree.
      - 5.9 ns of underated cell delay within a band and 5.7 ns between
        bands.
      - placed slow-corner timing with scan flip-flops
-     - open: -0.575 ns placed (place_r9), -0.014 ns after the tree on place_r8 (cts_r8)
+     - open: +0.008 ns after the tree (route_r20), routed -1.897 ns in
+       sign-off (signoff_r20)
    * - DR-15
      - Scan replacement after the power grid crashes on this kit, and
        placement never saw the larger flip-flops.
@@ -152,7 +155,8 @@ of that coverage in the current tree.
      - moderate
      - Hold padding at the macro inputs is sized for 1.2 ns.
      - fast and slow hold after the clock tree and after routing
-     - met after the tree (cts_r8); not routed
+     - met: routed hold +0.107 ns slow and +0.018 ns fast (route_r20), and
+       hold passes in sign-off (signoff_r20)
    * - DR-17
      - A full-line write of line L, or a merged partial write, issued
        behind an older read of L while the check line stays resident. Its
