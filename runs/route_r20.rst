@@ -62,8 +62,9 @@ route_r22 puts the gap of one row between rows M1 and M2 back, which clears
 the supply short and NW.b1 where those rows abut. It converged in 12
 iterations with the new reserve, where route_r16 with the old one kept 122
 overflow, so the gap's congestion came from the reserve. Its detailed
-route and sign-off were not run to their end before this record was
-written.
+route (``make droute NUM_THREADS=6``) finished in 98 minutes with three
+antenna rounds, no marker and no antenna net. Its GDS, routing, LVS and
+DRC checks were not seen before this record was written.
 
 route_r20 to GDS
 ----------------
