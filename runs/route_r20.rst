@@ -63,8 +63,17 @@ the supply short and NW.b1 where those rows abut. It converged in 12
 iterations with the new reserve, where route_r16 with the old one kept 122
 overflow, so the gap's congestion came from the reserve. Its detailed
 route (``make droute NUM_THREADS=6``) finished in 98 minutes with three
-antenna rounds, no marker and no antenna net. Its GDS, routing, LVS and
-DRC checks were not seen before this record was written.
+antenna rounds, no marker and no antenna net. After ``make finish``,
+``signoff run --only routing,lvs`` found no short and a clean LVS: both
+checks failed only because their pending rows for the short matched
+nothing. DRC, timing and the rest of the sign-off were not run on it.
+
+.. code-block:: text
+
+   FAIL  routing  6 of 7 items passed, 374 s
+         fail pending/*: nothing fails under the pending row larache_iecc:routing: remove the row
+   FAIL  lvs      13 of 14 items passed, 718 s
+         fail pending/*: nothing fails under the pending row larache_iecc:lvs: remove the row
 
 route_r20 to GDS
 ----------------

@@ -37,5 +37,5 @@ route_r19k,2026-12-23,36b4d39,groute,,,,,,888437.3,53416,,as route_r19 with the 
 eco_r20,2026-12-23,f597333,eco,-3.616,-970.09,0.052,,0,,,,flow/eco.tcl with global-route estimates for the nets that repair_design created and setup repair by sizing only (estimated -0.024 ns after repair): detailed route clean, extracted setup still worse than before the ECO (-1.828) through a buf_1 of repair_design driving 0.567 pF
 route_r21,2026-12-23,761add3,groute,,,,108,,903611.1,54439,,as route_r19 (capacitance estimate 0.192 fF/um) with the Metal2 reserve at 0.5 and Metal3 at 0.4: global route kept 108 overflow after 50 extra iterations
 route_r20,2026-12-23,d233b38,final,-2.035,-567.31,0.018,0,0,934443.2,55797,53.3,RTL of the second review with the kit estimate and the Metal2 reserve at 0.5 and Metal3 at 0.4: global route 0 overflow in 12 iterations and -0.323 ns after repair; detailed route 75 min at 8 threads with 2 antenna rounds and no marker
-route_r22,2026-12-23,b381c90,droute,,,0.047,0,0,,,,as route_r20 with rows M1 and M2 one row apart: global route 0 overflow in 12 iterations (route_r16 with the old reserve kept 122) and -0.636 ns after repair; detailed route 98 min at 6 threads with 3 antenna rounds and no marker; not yet streamed or signed off
+route_r22,2026-12-23,b381c90,droute,,,0.047,0,0,,,,as route_r20 with rows M1 and M2 one row apart: global route 0 overflow in 12 iterations (route_r16 with the old reserve kept 122) and -0.636 ns after repair; detailed route 98 min at 6 threads with 3 antenna rounds and no marker; signoff --only routing,lvs found no short and a clean LVS; DRC and timing not run
 signoff_r20,2026-12-23,55507a1,signoff,-1.897,-344.2,0.030,0,2,934443.2,55797,53.3,own checks and the whole sign-off run side by side on route_r20 (flow files as d233b38): SIGNOFF OPEN with 23 checks passing; routing lvs drc slack (setup and now recovery -0.519 ns) electrical and record open and on the pending list; power 84.469 mW

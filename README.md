@@ -86,9 +86,9 @@ Open, in `signoff/pending` where sign-off judges them: routed setup,
 recovery and slew (the ECO's repair), the supply short and the NW.b1
 markers where rows M1 and M2 abut, and the trunk report. A gap of one row
 between rows M1 and M2 clears the short and the markers, and with the
-lower Metal2 reserve it now routes clean in global and detailed routing
-(route_r22, doc/floorplan.rst), but it has not been streamed to GDS and
-signed off. The
+lower Metal2 reserve it now routes clean, and the routing and LVS checks
+found no short in it (route_r22, runs/route_r20.rst), but its DRC, timing
+and whole sign-off run have not been made. The
 design review table (doc/design_review.rst) gives the state of each
 review finding.
 
