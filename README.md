@@ -106,13 +106,15 @@ failing. What is open is listed above with its figure.
 
 The test command, which `.ci/run` calls on a clean checkout:
 
-    make ci
+    make -j3 ci
 
 It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,coverage`,
 the write-buffer upset check and the core-reset write check with their bad cases, the flow through detailed placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, the floorplan and scan check with its bad cases, and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. With `-j3` the function
+checks run beside the flow; on a clean clone with an empty HOME this took
+10 min 7 s at commit c0c73aa (8 flow threads).
 
 Other targets: `make synth floorplan pdn gplace scan dplace place` for the
 flow stages, `make cts groute droute eco finish route check-trunk pin-table` for the
