@@ -28,7 +28,10 @@ file mkdir $spef_dir
 proc split_nets {before} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] || [[$inst getMaster] isFiller]} continue
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lrange [dict get $before $name] 1 2] eq [lrange [inst_state $inst] 1 2]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -215,6 +218,55 @@ proc buffer_nets {file figure nets} {
   write_figure $file $figure $count
 }
 
+# A repair buffer that placement left far from a driver with no larger size
+# gives that driver the long wire, as on the worst path of route_r24 (an
+# sg13g2_o21ai_1 at 0.77 ns of slew into a buffer 180 um away). Such a
+# buffer goes next to its driver, so the buffer drives the wire instead.
+proc pull_buffers {file figure} {
+  set block [ord::get_db_block]
+  set pulled 0
+  set seen [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 \
+    -slack_max $::setup_margin -sort_by_slack]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set driver [$block findITerm [get_full_name $pin]]
+      if {$driver eq "NULL"} continue
+      set master [[$driver getInst] getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || [register_cell $name] || [buffer_cell $name]
+          || [larger_size $name] ne ""} continue
+      set net [$driver getNet]
+      if {[dict exists $seen [$net getName]] || [llength [$net getBTerms]]} continue
+      dict set seen [$net getName] 1
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} continue
+      set load [lindex $loads 0]
+      set buffer [$load getInst]
+      if {![buffer_cell [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+      set from [$driver getBBox]
+      set to [$load getBBox]
+      set distance [expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}]
+      if {$distance < [dbu $::pull_distance]} continue
+      lassign [$buffer getLocation] x y
+      set pin_offset [expr {[$to xCenter] - $x}]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      $buffer setLocation [expr {[$from xCenter] - $pin_offset}] $driver_y
+      $buffer setPlacementStatus PLACED
+      incr pulled
+    }
+  }
+  write_figure $file $figure $pulled
+}
+set pull_distance 15
+
 # Cells that the repair left alone are locked while the others are
 # legalised, so that their guides and wires stay where they are.
 proc legalize_changed {before} {
@@ -271,13 +323,17 @@ if {$dropped} {
 # without pin swaps, which would leave the SPEF of a net naming the other
 # pin. Its rebuffering stopped on a net of the incremental session
 # (RSZ-0074) and its buffer removal crashed (eco_r20).
-foreach round {1 2} {
+# The whole reroute after the repair moved the worst slack by 0.11 ns
+# against the estimate (eco_r22), so setup is repaired with that much to spare.
+set setup_margin 0.15
+foreach round {1 2 3} {
   global_route -start_incremental
   size_drivers $summary eco_round${round}_sized
-  repair_timing -setup -setup_margin 0.03 -max_utilization 70 -skip_buffering -skip_buffer_removal \
+  repair_timing -setup -setup_margin $setup_margin -max_utilization 70 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_size_down -skip_pin_swap
   repair_timing -hold -hold_margin 0.0 -max_utilization 70
   read_spef_over
+  pull_buffers $summary eco_round${round}_pulled
   size_drivers $summary eco_round${round}_sized_after_repair
   buffer_nets $summary eco_round${round}_buffers [unsized_nets]
   legalize_changed $before
