@@ -1,6 +1,7 @@
 # main pass as flow/droute.tcl runs it, without the antenna rounds
 source flow/common.tcl
 source flow/backend_common.tcl
+source runs/trunk_r25/wire_type.tcl
 read_db $::env(TEST_DB)
 set block [ord::get_db_block]
 set_kit_routing
@@ -23,6 +24,17 @@ if {[info exists ::env(HOLD_TRUNK)] && $::env(HOLD_TRUNK)} {
   puts "trunk nets held without guides: [llength $held]"
 }
 
+# trunk fixed
+# The router never rips up a FIXED wire, turns its rip-up of every net of a
+# tile into incremental routing once any wire is FIXED, reports no marker
+# within a FIXED net and writes the wire back as it found it.
+set fixed [expr {[info exists ::env(TRUNK_FIXED)] && $::env(TRUNK_FIXED)}]
+if {$fixed} {
+  foreach net [trunk_nets] {
+    set_wire_type $net FIXED
+  }
+}
+
 set limit {}
 if {[info exists ::env(TEST_END_ITER)]} {
   set limit [list -droute_end_iter $::env(TEST_END_ITER)]
@@ -38,6 +50,11 @@ foreach item $held {
     set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
     $restored setIsJumper $jumper
     $restored setIsConnectedToTerm $connected
+  }
+}
+if {$fixed} {
+  foreach net [trunk_nets] {
+    set_wire_type $net ROUTED
   }
 }
 write_db $::env(TEST_OUT)
