@@ -48,3 +48,10 @@ eco_r22,2026-12-23,a9a91db,eco,-0.732,-20.34,0.001,,0,938848.6,55768,,make eco o
 route_r24,2026-12-23,57ad509,final,-0.503,-3.01,0.020,0,0,970861.9,56653,54.5,detailed route 66 min at 10 threads with 2 antenna rounds and no marker; extracted setup -0.503 ns against -0.515 ns estimated; recovery +2.84 ns; trunk report 1122 of 2854 failed
 signoff_r24,2026-12-23,57ad509,signoff,-0.362,,0.038,0,0,970861.9,56653,54.5,plain and release sign-off runs side by side on route_r24: setup -0.362 ns on 9 endpoints open; recovery electrical routing lvs drc pass; record and lock file failed; release gatesim build killed for memory beside the plain run's
 views_r24,2026-12-23,1de0c7c and later,views,,,,,,,,,make views on route_r24's databases: every view written and passed its script's checks (LEF 530 pins, netlists 56663 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed
+trunk_r25_ref,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,clock-only testbed of trunk_r25 (7_cts.odb of 23 Dec with the clk pin on Metal4): one main pass in 159 s at 4 threads; trunk report 1003 of 2869 failed with 634 lower-layer segments; read again in a session of its own the router finds 75 markers all within single trunk nets
+trunk_r25_a2,2026-12-23,93fbb0d,droute,-,-,-,0,10,-,-,-,main pass then trunk repair on Metal4 and Metal5 with the other nets held by taking their guides away (20 iterations in 948 s): trunk report 0 failed and 0 lower segments; 10 markers left and 73 leaf nets rerouted by iteration 17; not in the flow
+trunk_r25_a2f,2026-12-23,93fbb0d,droute,-,-,-,0,6,-,-,-,as trunk_r25_a2 with the other nets held as FIXED (30 iterations in 1179 s): trunk report 0 failed; 6 markers left between trunk and leaf wires on Metal4 beside trunk pins; leaf wires unchanged; not in the flow
+trunk_r25_a3,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,trunk pass (125 s) then main pass with the trunk nets held by taking their guides away (387 s): 507 failed with 336 lower segments and 118 trunk nets left open by iterations 17 and 41 which rerouted them without guides; no marker
+trunk_r25_a3d,2026-12-23,93fbb0d,droute,-,-,-,0,3,-,-,-,as trunk_r25_a3 stopped after iteration 20 (345 s): already 507 failed; the 3 markers left all within single trunk nets
+trunk_r25_a3f,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,trunk pass (125 s) then main pass with the trunk wires rewritten as FIXED (132 s): trunk report 0 of 2660 failed with 0 lower segments; no marker; no open net; trunk wires unchanged by the main pass; 0 markers when read again with the trunk FIXED
+trunk_r25_patch,2026-12-23,93fbb0d with runs/trunk_r25/flow.patch,droute,-,-,-,0,0,-,-,-,flow/droute_trunk.tcl and flow/droute.tcl of the patch on the trunk_r25 testbed without fillers: trunk session 272 s with one diode round; main pass with the trunk FIXED and one antenna round 323 s; 0 markers and 0 unrouted; every trunk net passes; 70 failures on the 4 macro leaf nets that got diodes and count as mixed nets
