@@ -13,8 +13,8 @@ Testbed
 -------
 
 The clock tree database is ``7_cts.odb`` of the build made on 23 December,
-copied at 20:49 UTC (MD5 ``b9ff1f80aad398c8ad49adf2d9cfdbb9``). The commit
-of that build was not checked. ``runs/trunk_r25/prepare.tcl`` moves the
+copied at 20:49 UTC (MD5 ``b9ff1f80aad398c8ad49adf2d9cfdbb9``). That
+build is route_r25 at commit c0c73aa. ``runs/trunk_r25/prepare.tcl`` moves the
 ``clk`` pin to Metal4 with the root buffer under it (``move_clk.tcl`` of
 trunk_r22), keeps the 1,227 nets of the tree (287 trunk nets, 940 leaf
 nets), destroys the other 62,735 signal nets, routes globally with the
