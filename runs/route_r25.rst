@@ -1,0 +1,135 @@
+route_r25: the release build and the routed ECO that closes setup
+=================================================================
+
+route_r25 is ``make signoff NUM_THREADS=10`` in a clean clone, first at
+commit c0c73aa and, after the ECO change below, at commit 74d6f09. The
+build folder began empty. Make redoes a stage only when the content of its
+inputs changes, so the second invocation kept synthesis through the
+detailed route of the first (their inputs are the same in both commits) and
+redid the ECO from the detailed route.
+
+Through the detailed route
+--------------------------
+
+The stages repeat route_r24 figure for figure: global route 0 overflow in
+12 extra iterations, -0.515 ns after repair, and -0.503 ns extracted after
+the detailed route (TNS -3.01 ns, hold +0.089 ns slow, +0.015 ns fast). So
+c0c73aa's flow is route_r24's, whose commit 57ad509 lay on a run branch
+that did not land. On this machine global routing with repair took 5 min
+23 s and the detailed route 30 min 28 s (2 antenna rounds, 0 markers, 0
+antenna nets).
+
+The worst paths
+---------------
+
+The ECO of c0c73aa repairs by sizing only. It resized 8 cells and stopped at
+-0.450 ns estimated (``RSZ-0062 Unable to repair all setup violations``),
+so its reroute was stopped. All 13 failing endpoints lie behind the check
+word of ``u_check_cache`` on its way into the read return's decoder:
+
+.. code-block:: text
+
+   u_check_cache.hold_hit[1]/Q      sg13g2_sdfrbp_2   clock arrival 1.390 ns
+   _054606_  sg13g2_mux2_2    (240, 862)  0.505 ns  79 fF
+   wire29392 sg13g2_buf_16    (468, 862)  0.256 ns
+   wire29391 sg13g2_buf_16    (774, 692)  0.284 ns
+   _054609_  sg13g2_nand3_1   (248, 548)  0.342 ns
+   _054610_  sg13g2_o21ai_1   (340, 522)  0.531 ns  49 fF, slew 0.769 ns
+   place19559 sg13g2_buf_8    (520, 518)  0.396 ns
+   ...
+   u_read_return.uncorrectable_event/D      clock arrival 0.995 ns
+   slack -0.503 ns
+
+Twenty logic levels, a clock that reaches the capture register 0.395 ns
+before the launch register, and, at the cause, single-drive cells
+(``o21ai``, ``nand3``, ``nand4`` and ``xnor2`` come only in size 1 in the
+kit) driving long wires into repair buffers that global placement left up
+to 180 um away from them. Sizing cannot help there, and setup repair at
+global route had not found it either (-0.515 ns).
+
+The fix
+-------
+
+``flow/eco.tcl`` now moves such a buffer next to its driver: on every path
+within the setup margin, a buffer that is the only load of a driver with no
+larger size, more than 15 um from it, goes beside the driver's pin, so the
+buffer drives the wire. Moved cells are legalised with the others, and their
+nets take the global route's estimate in place of the extracted parasitics.
+Setup repair now keeps a margin of 0.15 ns, since the whole reroute of
+eco_r22 lost 0.11 ns against the estimate.
+
+.. code-block:: text
+
+   routed_setup_slow_wns_ns     -0.503
+   eco_round1_pulled            4
+   eco_round1_setup_slow_wns_ns -0.156
+   eco_round2_pulled            5
+   eco_round2_setup_slow_wns_ns 0.035
+   eco_round3_pulled            3
+   eco_round3_setup_slow_wns_ns 0.088
+   eco_round3_hold_fast_wns_ns  0.015
+   eco_cells_resized            44
+   eco_cells_moved              8
+
+The ECO's whole reroute (29 min 50 s at 10 threads, 57,474 wires removed,
+2 antenna rounds) ended with no marker and no antenna net. Extracted setup
+came out 0.18 ns below the repair's estimate, more than the margin, and
+sign-off read 0.140 ns better than the flow's extraction:
+
+.. code-block:: text
+
+   eco_routed_setup_slow_wns_ns -0.094
+   eco_routed_setup_tns_ns      -0.34
+   eco_routed_hold_slow_wns_ns  0.093
+   eco_routed_hold_fast_wns_ns  0.021
+   eco_routed_slew_pins_slow    0   (typical 0, fast 0; capacitance 0 at all three)
+
+   signoff run --only slack,electrical
+   PASS  electrical   19 of 19 items passed, 87 s
+   figures: period_ns=7.299 setup_slack_ns=0.046038 hold_slack_ns=0.039538
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - detailed route
+     - after repair, estimated
+     - after the ECO route
+   * - setup WNS, slow (ns)
+     - -0.503
+     - +0.088
+     - -0.094 (sign-off +0.046)
+   * - setup TNS (ns)
+     - -3.01
+     - 0.00
+     - -0.34
+   * - hold, slow and fast (ns)
+     - +0.089, +0.015
+     - +0.089, +0.015
+     - +0.093, +0.021
+   * - cells
+     - 56,682
+     - 56,682
+     - 56,682
+   * - cell area (um2)
+     - 970,862 (route_r24)
+     -
+     - 971,274
+   * - utilization
+     - 54.5%
+     -
+     - 54.5%
+
+The ECO resized 44 cells and moved 8 buffers; it added and removed none.
+Its 12 pulls count some buffers twice, because legalisation left them
+just over 15 um away again. The flow's own checks on route_r25 all pass
+(floorplan and scan check, scan shift simulation, four-state reset check,
+upset and core-reset write checks, each with its bad cases caught) except
+the trunk report, 1131 of 3180 segments (1122 of 2854 on route_r24).
+
+Noticed: every ``global_route -end_incremental`` with
+``-congestion_report_file`` wrote its report under a garbled file name in
+the folder where make runs (three such files after the ECO), which looks
+like a fault of the router's incremental session in this OpenROAD build.
+The reports themselves are written. Not run here: a second ECO pass.
