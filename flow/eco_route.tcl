@@ -78,6 +78,11 @@ foreach net [$block getNets] {
 }
 write_figure $summary unrouted_nets [llength $open]
 
+# Extraction orders the wires again and drops the router's minimum-area
+# patches, which left 9,706 Min Area items in sign-off's routing check of
+# route_r25, so the database is written before it.
+write_db $out_dir/9_eco.odb
+
 set spef_dir $out_dir/parasitics_eco_routed
 file mkdir $spef_dir
 extract_routed $corner_roles $spef_dir
@@ -85,5 +90,3 @@ report_eco_slacks $summary eco_routed
 report_cell_count $report_dir/9_eco_route_cells.txt
 puts [exec cat $report_dir/9_eco.txt]
 puts [exec cat $summary]
-
-write_db $out_dir/9_eco.odb
