@@ -126,7 +126,37 @@ Its 12 pulls count some buffers twice, because legalisation left them
 just over 15 um away again. The flow's own checks on route_r25 all pass
 (floorplan and scan check, scan shift simulation, four-state reset check,
 upset and core-reset write checks, each with its bad cases caught) except
-the trunk report, 1131 of 3180 segments (1122 of 2854 on route_r24).
+the trunk report, 1117 of 2862 segments on the final database (1122 of
+2854 on route_r24): 230 Metal2 and 470 Metal3 segments, 5 on Metal1 and
+412 vias that stand on no pin.
+
+Lost patches
+------------
+
+The first whole sign-off run on this route (stopped once the fault was
+clear) passed every check up to LVS but routing:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 9 items passed, 490 s
+         fail rules/Metal_Spacing/Metal2: 19 in .../routing/violations.txt
+         fail rules/Min_Area/Metal2: 7919 in .../routing/violations.txt
+         fail rules/Min_Area/Metal3: 1295 in .../routing/violations.txt
+         fail rules/Min_Area/Metal4: 492 in .../routing/violations.txt
+
+The DEF of the detailed route holds 97,958 minimum-area patches (``RECT``
+in the routing of a net) and that of the ECO route 542. A via stack such
+as ``Via1_YY Via2_YX`` then leaves a Metal2 landing below the layer's
+minimum area. The router had placed the patches. ``extract_parasitics``
+orders the wires of the database again and drops them: read from the
+detailed route and extracted, the same database writes 542 patches. The
+ECO route wrote its database after the extraction of its timing report,
+so from 5bd79d6 on it writes the database first. The detailed route stage
+never extracts, which is why route_r24 passed the routing check and DRC.
+The ECO route was redone from the same repair at 5bd79d6 (31 min 29 s at
+10 threads, 2 antenna rounds, no marker, no antenna net). It gives the same
+timing as before (-0.094 ns extracted, hold +0.093 ns slow and +0.025 ns
+fast in the final timing stage) and writes 97,588 patches.
 
 Noticed: every ``global_route -end_incremental`` with
 ``-congestion_report_file`` wrote its report under a garbled file name in

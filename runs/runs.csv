@@ -56,4 +56,5 @@ trunk_r25_a3d,2026-12-23,93fbb0d,droute,-,-,-,0,3,-,-,-,as trunk_r25_a3 stopped 
 trunk_r25_a3f,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,trunk pass (125 s) then main pass with the trunk wires rewritten as FIXED (132 s): trunk report 0 of 2660 failed with 0 lower segments; no marker; no open net; trunk wires unchanged by the main pass; 0 markers when read again with the trunk FIXED
 trunk_r25_patch,2026-12-23,93fbb0d with runs/trunk_r25/flow.patch,droute,-,-,-,0,0,-,-,-,flow/droute_trunk.tcl and flow/droute.tcl of the patch on the trunk_r25 testbed without fillers: trunk session 272 s with one diode round; main pass with the trunk FIXED and one antenna round 323 s; 0 markers and 0 unrouted; every trunk net passes; 70 failures on the 4 macro leaf nets that got diodes and count as mixed nets
 route_r25,2026-12-23,c0c73aa,droute,-0.503,-3.01,0.015,0,0,970861.9,56682,54.5,make signoff NUM_THREADS=10 in a clean clone: global route 0 overflow in 12 extra iterations (5 min 23 s) and -0.515 ns after repair; detailed route 30 min 28 s with 2 antenna rounds and no marker; the sizing-only ECO stopped at -0.450 ns estimated (8 cells resized) and its reroute was stopped
-route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,the same build with the ECO that moves repair buffers next to weak drivers: -0.503 to +0.088 ns estimated in 3 rounds (44 resized 8 moved); whole reroute 29 min 50 s clean with 2 antenna rounds and 0 antenna nets; extracted -0.094 ns; sign-off slack +0.046 ns setup and +0.040 ns hold; own checks pass except the trunk report (1131 of 3180)
+route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,the same build with the ECO that moves repair buffers next to weak drivers: -0.503 to +0.088 ns estimated in 3 rounds (44 resized 8 moved); whole reroute 29 min 50 s clean with 2 antenna rounds and 0 antenna nets; extracted -0.094 ns; sign-off slack +0.046 ns setup and +0.040 ns hold; own checks pass except the trunk report (1131 of 3180); the extraction before the database was written dropped the minimum-area patches, so sign-off's routing check failed on 9706 Min Area items
+route_r25,2026-12-23,5bd79d6,final,-0.094,-0.34,0.025,0,0,971273.7,56682,54.5,ECO route redone from the same repair with the database written before extraction: 31 min 29 s at 10 threads with 2 antenna rounds; 97588 minimum-area patches kept; same timing; trunk report 1117 of 2862
