@@ -195,8 +195,8 @@ with delay cells.
 Latency and skew
 ----------------
 
-The figures below are from route_r24 (commit 57ad509), on its routed
-database with extracted parasitics, one corner a session (``make route``,
+The figures below are from route_r25 (commit 5bd79d6), on its routed
+database after the ECO with extracted parasitics, one corner a session (``make route``,
 ``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on
 ``core_clk``, 75 on ``reg_clk`` and 16 macro clock pins, under 20 register
 taps of 326 to 389 registers, with 1,227 clock nets, 287 of them above the
@@ -213,39 +213,41 @@ macros).
      - slow
      - fast
    * - ``core_clk`` registers, latency (ns)
-     - 1.151 to 1.413
-     - 0.494 to 0.661
+     - 1.144 to 1.414
+     - 0.494 to 0.648
    * - ``core_clk`` registers, mean latency (ns)
-     - 1.255
-     - 0.560
+     - 1.251
+     - 0.556
    * - register skew (ns)
-     - 0.262
-     - 0.167
+     - 0.270
+     - 0.154
    * - macro clock pins, latency (ns)
-     - 0.818 to 1.126
-     - 0.383 to 0.517
+     - 0.802 to 1.112
+     - 0.370 to 0.506
    * - port registers (162), largest offset from the mean (ns)
-     - 0.127
-     - 0.057
+     - 0.135
+     - 0.052
    * - ``reg_clk`` registers, latency (ns)
-     - 1.067 to 1.088
-     - 0.442 to 0.452
+     - 1.068 to 1.087
+     - 0.442 to 0.451
    * - ``reg_clk`` port registers (9), largest offset (ns)
-     - 0.012
-     - 0.005
+     - 0.009
+     - 0.004
    * - largest clock transition (ns)
-     - 0.159
-     - 0.116
+     - 0.152
+     - 0.110
    * - gating check on GATE, setup / hold slack (ns)
-     - 2.007 / 0.994
-     - 2.818 / 0.413
+     - 2.005 / 0.995
+     - 2.817 / 0.414
    * - setup / hold WNS, functional mode (ns)
-     - -0.503 / 0.089
-     - 2.478 / 0.020
+     - -0.094 / 0.093
+     - 2.483 / 0.025
 
-In the shift mode the 7,155 flip-flops on ``scan_clk`` see 1.067 to
-1.413 ns at the slow corner (skew 0.346 ns, port offset 0.184 ns) and
-0.442 to 0.661 ns at the fast one (0.219 ns, 0.117 ns).
+The setup figure is the flow's own extraction; sign-off reads +0.046 ns
+on the same database (signoff_r25). In the shift mode the 7,155
+flip-flops on ``scan_clk`` see 1.068 to 1.414 ns at the slow corner (skew
+0.346 ns, port offset 0.178 ns) and 0.442 to 0.648 ns at the fast one
+(0.206 ns, 0.113 ns).
 
 Most of the register skew comes from the depth of the tap trees, which
 ranges from three to five buffers for the same share of registers,

@@ -168,9 +168,8 @@ final stage of the core synchronizer drives the reset pins of all 7,123
 clock cycle, so that every register leaves reset on the same edge: the
 tree is timed as recovery against the next edge and as removal against
 the same one, at every corner, and must meet both with no exception. The
-release arrived at most 6.54 ns after the clock edge at the slow corner in
-route_r22, 1.30 ns inside the recovery limit, and the routed ECO left
-1.853 ns of recovery slack (eco_r22).
+release arrived at most 4.75 ns after the clock edge at the slow corner in
+route_r25, after the routed ECO, 2.84 ns inside the recovery limit.
 
 Timing budget
 -------------
