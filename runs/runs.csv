@@ -59,3 +59,4 @@ route_r25,2026-12-23,c0c73aa,droute,-0.503,-3.01,0.015,0,0,970861.9,56682,54.5,m
 route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,the same build with the ECO that moves repair buffers next to weak drivers: -0.503 to +0.088 ns estimated in 3 rounds (44 resized 8 moved); whole reroute 29 min 50 s clean with 2 antenna rounds and 0 antenna nets; extracted -0.094 ns; sign-off slack +0.046 ns setup and +0.040 ns hold; own checks pass except the trunk report (1131 of 3180); the extraction before the database was written dropped the minimum-area patches, so sign-off's routing check failed on 9706 Min Area items
 route_r25,2026-12-23,5bd79d6,final,-0.094,-0.34,0.025,0,0,971273.7,56682,54.5,ECO route redone from the same repair with the database written before extraction: 31 min 29 s at 10 threads with 2 antenna rounds; 97588 minimum-area patches kept; same timing; trunk report 1117 of 2862
 views_r25,2026-12-23,5bd79d6,views,,,,,,,,,make views NUM_THREADS=4 on route_r25's final database: every view written and passed its script's checks (LEF 530 pins, netlists 56692 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed
+signoff_r25,2026-12-24,5bd79d6,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --record on route_r25 after the ECO route was redone: SIGNOFF PASS with 28 checks passing (lock N/A outside the lock folder); DRC 2146 s with the kit's extra rules; power 84.018 mW; 17 figures written to runs/signoff.csv; own checks pass except the trunk report (1117 of 2862)
