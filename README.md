@@ -12,47 +12,44 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run route_r24 (flow/picture.py,
+The picture shows the routed design of run route_r25 (flow/picture.py,
 `make picture-routed`), north at the top: the second check-word bank in
 row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
 east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
-**The design is not signed off.** The last whole sign-off runs
-(signoff_r24, runs/signoff_r24.rst), on route_r24, leave one design check
-open: setup at the slow corner misses by 0.362 ns on 9 of 14,787
-endpoints. Reset recovery, electrical limits, routing, LVS and DRC now
-pass, and the trunk report still fails. The plain run ended SIGNOFF FAIL
-with 26 checks passing, because it also failed on the limits file, which
-had not yet been copied from the lock, and on the pending row of the
-electrical check, which now passes; both are corrected, and
-`signoff run --only lock` passes. The run record is not written
-because no run passes. `signoff/pending` lists what is open with its
-figure.
+**The design is not signed off.** The whole sign-off run on route_r25
+(signoff_r25, runs/signoff_r25.rst) ends SIGNOFF PASS with 28 checks passing, with setup, hold,
+recovery, the electrical limits, routing, LVS and DRC all passing. The
+project's own trunk report still fails (1,117 of 2,862 trunk segments on
+Metal2 and Metal3 at buffer pin access) after three attempts on the clock
+tree alone (trunk_r22, trunk_r25), and it stands in `signoff/pending`
+with its figure and cause. Every other project check passes with its bad
+cases caught.
 
 ## Targets and results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | -0.362 ns, 9 of 14,787 endpoints (sign-off); -0.503 ns in the flow's extraction | 57ad509 on route_r24, signoff_r24 |
-| reset recovery and removal | >= 0 | passes (flow: recovery +2.84 ns slow) | 57ad509, signoff_r24; route_r24 |
-| hold | >= 0 at every corner | +0.038 ns (sign-off); +0.089 ns slow, +0.020 ns fast (flow) | 57ad509, signoff_r24; route_r24 |
-| estimate against extraction | within about 0.15 ns on the worst paths | -0.515 ns estimated after global-route repair, -0.503 ns extracted | 57ad509, route_r24 (fit: bf334e3, rc_fit_r22) |
-| electrical limits | no slew, capacitance or fanout failure | passes | 57ad509, signoff_r24 |
-| routing, LVS, DRC | clean | pass | 57ad509, signoff_r24 |
-| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16 | 1_synth of route_r24 |
-| utilization | 52% | 52.8% placed, 54.5% routed (cells 970,862 um2, macros 742,723 um2) | 57ad509, route_r24 |
-| outline | die at most 3,225,000 um2, aspect 1.55 to 1.65 | die 2268.96 x 1421.28 um, 3,224,810 um2 (1.60:1); core 2249.76 x 1398.60 um | 57ad509, route_r24; goals pass in signoff_r24 |
-| global routing | no overflow | 0 overflow in 12 extra iterations | 57ad509, route_r24 |
-| write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r24 bench `test=workload` |
-| read throughput | >= 1.0 beat a cycle | 1.000 | signoff_r24 bench `test=workload` |
-| read hit latency | <= 5 cycles | 5 | signoff_r24 bench `test=workload` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%); survivors answered in doc/test_checks.rst | signoff_r24 |
-| coverage | 90% of lines and branches | 99.61% of lines, 98.79% of branches | a409201 |
-| gate-level simulation | every run from every start | 24 of 24 | signoff_r24 (plain run) |
-| power | reported | 84.009 mW | signoff_r24 |
-| static IR drop | 3% per rail | passes | signoff_r24 |
-| clock trunk | Metal4 and Metal5 at double width, trunk report 0 failures | 1122 of 2854 segments fail on Metal2 and Metal3 pin access; a trunk pass of its own left 495 of 1096 on the clock tree alone | 57ad509, route_r24; trunk_r22 |
+| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.046 ns (sign-off); -0.094 ns in the flow's extraction | 5bd79d6 on route_r25, signoff_r25 |
+| reset recovery and removal | >= 0 | passes (flow: recovery +2.84 ns slow, release 4.75 ns after the edge) | 5bd79d6, signoff_r25; route_r25 |
+| hold | >= 0 at every corner | +0.040 ns (sign-off); +0.093 ns slow, +0.025 ns fast (flow) | 5bd79d6, signoff_r25; route_r25 |
+| estimate against extraction | within about 0.15 ns on the worst paths | -0.515 ns estimated after global-route repair, -0.503 ns extracted after the detailed route | c0c73aa, route_r25 (fit: bf334e3, rc_fit_r22) |
+| electrical limits | no slew, capacitance or fanout failure | passes | 5bd79d6, signoff_r25 |
+| routing, LVS, DRC | clean | pass | 5bd79d6, signoff_r25 |
+| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16, the lowest allowed (54,857 with buffers after synthesis, 56,682 routed) | 1_synth and final of route_r25 |
+| utilization | 52% | 54.5% routed (cells 971,274 um2, macros 742,723 um2) | 5bd79d6, route_r25 |
+| outline | die at most 3,225,000 um2, aspect 1.55 to 1.65 | die 2268.96 x 1421.28 um, 3,224,810 um2 (1.60:1); core 2249.76 x 1398.60 um | route_r25; goals pass in signoff_r25 |
+| global routing | no overflow | 0 overflow in 12 extra iterations | c0c73aa, route_r25 |
+| write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
+| read throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
+| read hit latency | <= 5 cycles | 5 | signoff_r25 bench `test=workload` |
+| mutants | 85% of 30, 70% of 20 in control | passes; survivors answered in doc/test_checks.rst | signoff_r25 |
+| coverage | 90% of lines and branches | passes | signoff_r25 |
+| gate-level simulation | every run from every start | 24 of 24 | signoff_r25 |
+| power | reported | 84.018 mW | signoff_r25 |
+| static IR drop | 3% per rail | VDD 1.191 mV (0.099%), VSS 0.988 mV (0.082%) | signoff_r25 |
+| clock trunk | Metal4 and Metal5 at double width, trunk report 0 failures | 1117 of 2862 segments fail on Metal2 and Metal3 pin access; on the clock tree alone a trunk pass with the trunk held as FIXED wire in the main pass leaves none, not yet in the flow | 5bd79d6, route_r25; trunk_r22, trunk_r25 |
 
 ## Closed and open
 
@@ -62,10 +59,10 @@ the same state counts, doc/protocol.rst), the RTL at full size, the
 testbench with its twelve runs and a reference check in every run that no
 register write is taken during a core reset, coverage, mutants, the flow
 through detailed placement with its own stops, the floorplan and scan
-check (now also the pin table and the macro spacing), the scan shift
+check (also the pin table and the macro spacing), the scan shift
 simulation, the four-state reset check, the upset check, the core-reset
-write check, the hand-off views (`make views`) and the integration
-document.
+write check, the routed ECO as a stage of `make route`, the hand-off views
+(`make views`) and the integration document.
 
 **RTL freeze** is declared from commit 5a6a958 on: from then on an RTL
 change needs a reason from a report, a review or a failing test. The RTL
@@ -75,32 +72,45 @@ second design review (DR-20 and DR-21).
 Closed since signoff_r20: the estimates fitted to extraction (rc_fit_r22),
 repair without `sg13g2_buf_1` and with margins at three corners, reset
 recovery, the electrical limits, the supply short, LVS and DRC (the one-row
-gap between rows M1 and M2), and the congestion at C2 (bands at equal
-density, `u_cpar_0` flush east, route_r24).
+gap between rows M1 and M2), the congestion at C2 (bands at equal
+density, `u_cpar_0` flush east, route_r24), and setup: the routed ECO moves
+repair buffers next to single-size drivers and sizes with extracted
+parasitics, which took route_r25 from -0.503 ns to +0.046 ns in sign-off
+(runs/route_r25.rst).
 
-Open: setup (-0.362 ns, 9 endpoints), the trunk report (1122 failures),
-and the sign-off record. The routed ECO is now part of `make route`: on a
-copy of route_r22 it took extracted setup from -1.684 ns to -0.732 ns and
-left 129 slew pins and one antenna net (eco_r22, runs/eco_r22.rst), and it
-has not run on route_r24. The design review table (doc/design_review.rst)
-gives the state of each review finding, with DR-22 to DR-25 on the
-floorplan change.
+Open: the trunk report (1117 failures), with the cause and the three
+attempts in runs/trunk_r22.rst and runs/trunk_r25.rst. The design review
+table (doc/design_review.rst) gives the state of each review finding, with
+DR-22 and DR-23 on the floorplan change still open.
 
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
 
 ## Release 1.0
 
-Release 1.0 is not made: the design is not signed off. No `make signoff`
-has been run from a clean checkout of a release commit. The latest
-figures are those of route_r24 (commit 57ad509, `make groute` at 8
-threads after placement at 4 and 6, `make droute NUM_THREADS=10`) and of
-the sign-off runs signoff_r24 on its databases. `signoff run
-signoff/larache_iecc.toml --release` on route_r24 ended SIGNOFF FAIL with
-25 checks passing and lock (the limits file before the outline goals were
-copied), gatesim (its build was killed for memory beside another run's),
-slack (setup -0.362 ns), electrical (a stale pending row) and record
-failing. What is open is listed above with its figure.
+Release 1.0 is made from route_r25, the best routed database of the
+closure work, and **the design is not signed off**: the sign-off command
+passes, but the project's trunk report does not (1,117 of 2,862 trunk
+segments on Metal2 and Metal3, pending with its cause after three
+attempts).
+
+The flow, RTL and constraints of the release are those of commit 5bd79d6.
+route_r25 was built by `make` with `NUM_THREADS=10` in a clean clone whose
+build folder began empty, in three invocations at c0c73aa, 74d6f09 and
+5bd79d6, each redoing only the stages whose inputs had changed (the ECO
+and its route). A second clean clone rebuilt synthesis through the
+detailed route at 38a3688 and 5bd79d6, whose flow files are the same, bit
+for bit (same MD5 for the netlist and for the placed, tree, global-route
+and detailed-route databases). On the route_r25 databases:
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/larache_iecc.toml --record` (signoff_r25) | SIGNOFF PASS, 28 checks passing; lock N/A (the clone lies outside the lock's folder), record written |
+| `signoff run signoff/larache_iecc.toml --release` from this repository | SIGNOFF PASS, 30 checks passing, lock and record included |
+| project checks | floorplan and scan check, scan shift simulation, four-state reset check, upset check and core-reset write check pass with their bad cases caught; the trunk report fails |
+
+One `make signoff` from a clean checkout that already holds the recorded
+figures has not yet run to its end.
 
 ## Use
 
