@@ -60,3 +60,4 @@ route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,th
 route_r25,2026-12-23,5bd79d6,final,-0.094,-0.34,0.025,0,0,971273.7,56682,54.5,ECO route redone from the same repair with the database written before extraction: 31 min 29 s at 10 threads with 2 antenna rounds; 97588 minimum-area patches kept; same timing; trunk report 1117 of 2862
 views_r25,2026-12-23,5bd79d6,views,,,,,,,,,make views NUM_THREADS=4 on route_r25's final database: every view written and passed its script's checks (LEF 530 pins, netlists 56692 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed
 signoff_r25,2026-12-24,5bd79d6,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --record on route_r25 after the ECO route was redone: SIGNOFF PASS with 28 checks passing (lock N/A outside the lock folder); DRC 2146 s with the kit's extra rules; power 84.018 mW; 17 figures written to runs/signoff.csv; own checks pass except the trunk report (1117 of 2862)
+signoff_r25_release,2026-12-24,1f61d57,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --release from the repository on route_r25's databases with the recorded figures committed: SIGNOFF PASS with 30 checks passing (lock and record included; DRC 635 s)

@@ -47,6 +47,20 @@ reset check (19 control outputs known, bad case caught), the upset check
 (bad case caught, cases a to e) and the core-reset write check (12 of 12
 runs caught) pass. The trunk report fails on 1,117 of 2,862 segments.
 
+Release run
+-----------
+
+``signoff run signoff/larache_iecc.toml --release`` from the repository at
+1f61d57, whose flow files are those of 5bd79d6, on the same databases and
+with the recorded figures committed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 635 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS larache_iecc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Against signoff_r20
 -------------------
 
