@@ -44,8 +44,8 @@ cases caught.
 | write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
 | read throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
 | read hit latency | <= 5 cycles | 5 | signoff_r25 bench `test=workload` |
-| mutants | 85% of 30, 70% of 20 in control | passes; survivors answered in doc/test_checks.rst | signoff_r25 |
-| coverage | 90% of lines and branches | passes | signoff_r25 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%); survivors answered in doc/test_checks.rst | signoff_r25 |
+| coverage | 90% of lines and branches | 99.61% of lines, 98.79% of branches | signoff_r25 |
 | gate-level simulation | every run from every start | 24 of 24 | signoff_r25 |
 | power | reported | 84.018 mW | signoff_r25 |
 | static IR drop | 3% per rail | VDD 1.191 mV (0.099%), VSS 0.988 mV (0.082%) | signoff_r25 |
