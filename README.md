@@ -49,7 +49,7 @@ cases caught.
 | gate-level simulation | every run from every start | 24 of 24 | signoff_r25 |
 | power | reported | 84.018 mW | signoff_r25 |
 | static IR drop | 3% per rail | VDD 1.191 mV (0.099%), VSS 0.988 mV (0.082%) | signoff_r25 |
-| clock trunk | Metal4 and Metal5 at double width, trunk report 0 failures | 1117 of 2862 segments fail on Metal2 and Metal3 pin access; on the clock tree alone a trunk pass with the trunk held as FIXED wire in the main pass leaves none, not yet in the flow | 5bd79d6, route_r25; trunk_r22, trunk_r25 |
+| clock trunk | Metal4 and Metal5 at double width, trunk report 0 failures | 1117 of 2862 segments fail on Metal2 and Metal3 pin access; a trunk pass with the trunk held as FIXED wire leaves none below Metal4, but lost two trunk wires in the full flow, not in the flow | 5bd79d6, route_r25; trunk_r22, trunk_r25, trunk_r26 |
 
 ## Closed and open
 
@@ -78,8 +78,11 @@ repair buffers next to single-size drivers and sizes with extracted
 parasitics, which took route_r25 from -0.503 ns to +0.046 ns in sign-off
 (runs/route_r25.rst).
 
-Open: the trunk report (1117 failures), with the cause and the three
-attempts in runs/trunk_r22.rst and runs/trunk_r25.rst. The design review
+Open: the trunk report (1117 failures), with the cause and the attempts
+in runs/trunk_r22.rst, runs/trunk_r25.rst and runs/trunk_r26.rst. Holding
+the trunk as FIXED wire after a trunk pass of its own leaves no trunk
+segment below Metal4 in the full flow's detailed route, but two trunk nets
+lost their wire there, so the change is kept as a patch outside the flow. The design review
 table (doc/design_review.rst) gives the state of each review finding, with
 DR-22 and DR-23 on the floorplan change still open.
 
