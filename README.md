@@ -23,8 +23,8 @@ write buffer in row S at the bottom.
 recovery, the electrical limits, routing, LVS and DRC all passing. The
 project's own trunk report still fails (1,117 of 2,862 trunk segments on
 Metal2 and Metal3 at buffer pin access) after three attempts on the clock
-tree alone (trunk_r22, trunk_r25), and it stands in `signoff/pending`
-with its figure and cause. Every other project check passes with its bad
+tree alone (trunk_r22, trunk_r25) and one in the full flow (trunk_r26),
+and it stands in `signoff/pending` with its figure and cause. Every other project check passes with its bad
 cases caught.
 
 ## Targets and results
