@@ -101,10 +101,11 @@ The flow, RTL and constraints of the release are those of commit 5bd79d6.
 route_r25 was built by `make` with `NUM_THREADS=10` in a clean clone whose
 build folder began empty, in three invocations at c0c73aa, 74d6f09 and
 5bd79d6, each redoing only the stages whose inputs had changed (the ECO
-and its route). A second clean clone rebuilt synthesis through the
-detailed route at 38a3688 and 5bd79d6, whose flow files are the same, bit
-for bit (same MD5 for the netlist and for the placed, tree, global-route
-and detailed-route databases). On the route_r25 databases:
+and its route). A second clean clone rebuilt the whole route at 38a3688,
+5bd79d6 and ddad6f7, whose flow files are the same, bit for bit: the
+netlist, the placed, tree, global-route, detailed-route, repair and ECO
+databases and the final DEF have the same MD5 (the GDS differs only in its
+time stamps). On the route_r25 databases:
 
 | run | verdict |
 |---|---|
