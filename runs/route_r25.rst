@@ -163,3 +163,14 @@ Noticed: every ``global_route -end_incremental`` with
 the folder where make runs (three such files after the ECO), which looks
 like a fault of the router's incremental session in this OpenROAD build.
 The reports themselves are written. Not run here: a second ECO pass.
+
+Rebuilt in a second clone
+-------------------------
+
+A second clean clone ran ``make route NUM_THREADS=10`` at 38a3688 and
+5bd79d6 and then ``make signoff NUM_THREADS=10`` at ddad6f7 (the same
+flow files). Every database came out the same as route_r25's: the MD5 of
+``1_synth.v``, ``6_dplace.odb``, ``7_cts.odb``, ``8_groute.odb``,
+``9_droute.odb``, ``9_eco_repair.odb``, ``9_eco.odb`` and ``final.def``
+match, and the two GDS files differ only in 474 time-stamp records
+(BGNLIB and BGNSTR) of 7,973,163.
