@@ -99,7 +99,31 @@ Against signoff_r20
      - SIGNOFF OPEN, 23 checks passing
      - SIGNOFF PASS, 28 checks passing
 
-Not run in this record: a single ``make signoff`` from a clean checkout
-that includes the recorded figures. The build came from three ``make``
-invocations in one clean clone (c0c73aa, 74d6f09, 5bd79d6), each redoing
-only the stages whose inputs had changed.
+The build came from three ``make`` invocations in one clean clone
+(c0c73aa, 74d6f09, 5bd79d6), each redoing only the stages whose inputs had
+changed.
+
+make signoff in a second clone
+------------------------------
+
+``make signoff NUM_THREADS=10`` at ddad6f7, which holds the recorded
+figures, in a second clean clone whose route stages ``make route`` had
+built at 38a3688 and 5bd79d6 (same flow files, every database the same as
+route_r25's, runs/route_r25.rst). It redid the ECO and its route, ran the
+project's checks and the whole sign-off run:
+
+.. code-block:: text
+
+   trunk_report: 287 nets above the leaves, 940 leaf nets, 2862 segments, 1117 failed
+   == check-trunk failed
+   check_floorplan: 33 passed, 0 failed
+   SCAN SHIFT PASS: 8 chains, 3228 shift cycles
+   XCHECK PASS: 19 control outputs known in all 79 samples
+   bench runs: 12 of 12 failed with the expected message, 0 failed otherwise
+   PASS  drc          3 of 3 items passed, 2113 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS larache_iecc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   make: *** [Makefile:156: signoff] Error 1
+
+Every bad case of the project's checks was caught. make ends with status 1
+because of the trunk report alone.

@@ -111,10 +111,16 @@ time stamps). On the route_r25 databases:
 |---|---|
 | `signoff run signoff/larache_iecc.toml --record` (signoff_r25) | SIGNOFF PASS, 28 checks passing; lock N/A (the clone lies outside the lock's folder), record written |
 | `signoff run signoff/larache_iecc.toml --release` from this repository | SIGNOFF PASS, 30 checks passing, lock and record included |
+| `make signoff NUM_THREADS=10` at ddad6f7, second clean clone | SIGNOFF PASS, 29 checks passing, record compared; make fails on `check-trunk` |
 | project checks | floorplan and scan check, scan shift simulation, four-state reset check, upset check and core-reset write check pass with their bad cases caught; the trunk report fails |
 
-One `make signoff` from a clean checkout that already holds the recorded
-figures has not yet run to its end.
+`make signoff NUM_THREADS=10` at ddad6f7 in the second clean clone (its
+route stages already built there by `make` at the same flow files, see
+above) ran every project check and the whole sign-off run. The run ended
+SIGNOFF PASS with 29 checks passing, the record compared (19 of 19 items)
+and lock N/A outside the lock's folder; make exits with status 1 because
+`check-trunk` fails (1117 of 2862). Every other project check passed with
+its bad cases caught.
 
 ## Use
 
