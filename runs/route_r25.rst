@@ -164,6 +164,39 @@ the folder where make runs (three such files after the ECO), which looks
 like a fault of the router's incremental session in this OpenROAD build.
 The reports themselves are written. Not run here: a second ECO pass.
 
+Trunk report excerpt
+--------------------
+
+The report on the final database (``make check-trunk``) lists every net
+above the leaves with its rule, its wire on each trunk layer, the
+narrowest width there and its lower-layer length. All 287 rows carry the
+rule ``trunk``, and every trunk wire is 0.4 um wide on Metal4 and Metal5
+(``-`` where a net has no wire on that layer). The failures are 705
+lower-layer segments (longest 108.06 um) and 412 vias off pins. The first
+rows, the first failures and the summary:
+
+.. code-block:: text
+
+   net                                      role   loads rule    Metal4 um  Metal5 um   M4 w   M5 w  lower um   vias
+   clk                                      trunk      1 trunk       0.000      0.000      -      -    16.820      3
+   clknet_0_clock_gated                     trunk      4 trunk      46.200    167.520    0.4    0.4     2.400     15
+   clknet_0_clock_tap_a_east_0              trunk      4 trunk     128.520    139.680    0.4    0.4     1.920     15
+   clknet_0_clock_tap_a_east_1              trunk      2 trunk       0.000     75.360      -    0.4     0.000      9
+   clknet_0_clock_tap_a_east_macros         trunk      2 trunk     190.740      0.000    0.4      -     1.920      9
+   clknet_0_clock_tap_a_west_0              trunk      2 trunk       4.200     74.880    0.4    0.4     0.840      9
+   clknet_0_clock_tap_a_west_1              trunk      4 trunk     143.640    150.240    0.4    0.4     0.000     15
+   clknet_0_clock_tap_a_west_2              trunk      2 trunk      45.360     22.080    0.4    0.4     3.360     10
+   ...
+   FAIL clk: Metal2 segment (1463.900, 1420.340) to (1464.100, 1420.860), width 0.200
+   FAIL clk: Metal3 segment (1463.900, 1420.340) to (1468.420, 1420.540), width 0.200
+   FAIL clk: Metal2 segment (1468.220, 1408.160) to (1468.420, 1410.100), width 0.200
+   FAIL clk: Metal2 segment (1468.220, 1409.900) to (1468.420, 1420.540), width 0.200
+   FAIL clk: via Via2_YX at (1468.320, 1420.440) stands on no pin
+   FAIL clock_spine: Metal3 segment (1461.500, 1407.740) to (1462.180, 1407.940), width 0.200
+   ...
+   lower layers: 705 segments, 2414.215 um in all, longest 108.060 um
+   trunk_report: 287 nets above the leaves, 940 leaf nets, 2862 segments, 1117 failed
+
 Rebuilt in a second clone
 -------------------------
 
