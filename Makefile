@@ -149,7 +149,7 @@ include flow/views.mk
 # From synthesis to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_PARTS = route check-floorplan check-trunk scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case
+SIGNOFF_PARTS = route check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case
 
 .PHONY: signoff
 signoff:
@@ -161,6 +161,16 @@ signoff:
 	echo "== signoff run"; \
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT_DIR)/signoff || status=1; \
 	exit $$status
+
+# cell area against free row area in each band, at global and at detailed
+# placement
+.PHONY: band-density
+band-density: $(DPLACE_DB)
+	@for db in $(GPLACE_DB) $(DPLACE_DB); do \
+	  echo "== $$db"; \
+	  CHECKPOINT=$$db $(OPENROAD) flow/band_density.tcl > $(LOG_DIR)/band_density.log 2>&1 || { tail -5 $(LOG_DIR)/band_density.log; exit 1; }; \
+	  sed -n '/^region/,$$p' $(LOG_DIR)/band_density.log; \
+	done
 
 # layout picture of the placed design for the README
 .PHONY: picture

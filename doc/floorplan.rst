@@ -240,9 +240,12 @@ Pins
      - 1802.40 to 2257.44, about 3.5 um apart
      - by name
 
-All pins are on Metal2, 0.2 x 0.72 um (the minimum area of Metal2), on its
-0.48 um track grid. North pins keep out of the x ranges of ``u_cword_1``
-and ``u_cpar_1``, because the macros block Metal2 there.
+All pins but ``clk`` are on Metal2, 0.2 x 0.72 um (the minimum area of
+Metal2), on its 0.48 um track grid. ``clk`` is a Metal4 pin of 0.4 x
+0.72 um, the trunk width, on the same grid, so that the clock net reaches
+the root buffer below it without Metal2. North pins keep out of the x
+ranges of ``u_cword_1`` and ``u_cpar_1``, because the macros block Metal2
+there.
 
 The place of every signal port is listed in the Larache-IECC pin table,
 one row per port with its direction, edge, layer, centre along and across

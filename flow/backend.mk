@@ -41,10 +41,13 @@ $(HASH_DIR)/groute.md5: $(CTS_DB) FORCE
 $(GROUTE_DB): $(HASH_DIR)/groute.md5
 	$(call run,$(OPENROAD) flow/groute.tcl,8_groute)
 
+# trunk nets alone on their own layers, then every other net in a session of
+# its own
 $(HASH_DIR)/droute.md5: $(GROUTE_DB) FORCE
-	$(call hash,$(GROUTE_DB) flow/droute.tcl flow/backend_common.tcl flow/common.tcl $(TECH))
+	$(call hash,$(GROUTE_DB) flow/droute_trunk.tcl flow/droute.tcl flow/trunk.tcl flow/backend_common.tcl flow/common.tcl $(TECH))
 
 $(DROUTE_DB): $(HASH_DIR)/droute.md5
+	$(call run,$(OPENROAD) flow/droute_trunk.tcl,9_1_droute_trunk)
 	$(call run,$(OPENROAD) flow/droute.tcl,9_droute)
 
 # Slew, capacitance and timing repair on the detailed route with extracted
@@ -58,9 +61,10 @@ $(ECO_REPAIR_DB): $(HASH_DIR)/eco.md5
 	$(call run,$(OPENROAD) flow/eco.tcl,9_eco)
 
 $(HASH_DIR)/eco_route.md5: $(ECO_REPAIR_DB) FORCE
-	$(call hash,$(ECO_REPAIR_DB) flow/eco_route.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
+	$(call hash,$(ECO_REPAIR_DB) flow/eco_route_trunk.tcl flow/eco_route.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
 
 $(ECO_DB): $(HASH_DIR)/eco_route.md5
+	$(call run,$(OPENROAD) flow/eco_route_trunk.tcl,9_eco_route_trunk)
 	$(call run,$(OPENROAD) flow/eco_route.tcl,9_eco_route)
 
 # The GDS is streamed from the DEF of the final database.
@@ -100,6 +104,22 @@ check-trunk: $(FINAL_GDS)
 	    echo "$$case: not caught"; tail -5 $$log; exit 1; \
 	  fi; \
 	  grep '^FAIL' $$log | sed "s|^|$$case: |"; \
+	done
+
+# Every clock net of the routed database must be joined, and every case of
+# a clock net left open must stop the check.
+.PHONY: check-clock-open
+check-clock-open: $(FINAL_GDS)
+	@CHECK_DB=$(FINAL_DB) $(OPENROAD) tests/clock_open.tcl > $(LOG_DIR)/check_clock_open.log 2>&1 || \
+	  { grep '^OPEN\|^Error' $(LOG_DIR)/check_clock_open.log | head -10; exit 1; }
+	@tail -1 $(LOG_DIR)/check_clock_open.log
+	@for case in tests/cases/clock_open_*.tcl; do \
+	  log=$(LOG_DIR)/check_$$(basename $$case .tcl).log; \
+	  if CHECK_DB=$(FINAL_DB) CHECK_CASE=$$case $(OPENROAD) tests/clock_open.tcl > $$log 2>&1 || \
+	    ! grep -q '^Error: .*route: [1-9][0-9]* of [0-9]* clock nets open' $$log; then \
+	    echo "$$case: not caught"; tail -5 $$log; exit 1; \
+	  fi; \
+	  grep '^OPEN' $$log | sed "s|^|$$case: |"; \
 	done
 
 # Fit the wire and via parasitics of the estimates to the extraction of the

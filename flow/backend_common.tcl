@@ -163,6 +163,36 @@ proc layer_adjustments {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# The router writes the congestion report of every later call in a session,
+# incremental ones included, under the name given to the session's first
+# global_route, and keeps only a pointer to that string. Once the string was
+# freed the reports landed under garbled names in the working folder. Each
+# call therefore names one file that a variable holds, and the report is
+# moved to its own name after the call. A call that warns of congestion must
+# leave a report.
+set congestion_report $report_dir/congestion_last.rpt
+file delete $congestion_report
+
+proc routed_with_congestion {name args} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $::congestion_report {*}$args
+  set text [utl::teeStringEnd]
+  file delete $name
+  if {[file exists $::congestion_report]} {
+    file rename $::congestion_report $name
+  } elseif {[regexp {GRT-0115} $text]} {
+    error "global route: congestion reported, but no report in $::congestion_report"
+  }
+  return $text
+}
+
+proc congested_gcells {name} {
+  if {![file exists $name]} {
+    return 0
+  }
+  return [regexp -all -line {^violation type} [exec cat $name]]
+}
+
 proc write_figure {file name value} {
   set channel [open $file a]
   puts $channel [format "%-28s %s" $name $value]

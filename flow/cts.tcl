@@ -128,8 +128,11 @@ set share [expr {max(1, int(ceil($largest / 7.0)))}]
 write_figure $summary registers_per_tap $share
 
 # root and spine
+# The root buffer stands with its input pin under the clock pin.
 set spine [clock_net clock_spine]
-clock_buffer clock_root_buffer sg13g2_buf_16 [port_x clk] $top_row_y $clock_port_net $spine
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set input_offset [expr {[[[$root_master findMTerm A] getBBox] xCenter] - [$root_master getWidth] / 2}]
+clock_buffer clock_root_buffer sg13g2_buf_16 [expr {[port_x clk] - $input_offset}] $top_row_y $clock_port_net $spine
 [$gate findITerm CLK] disconnect
 [$gate findITerm CLK] connect $spine
 

@@ -1,7 +1,8 @@
 source flow/common.tcl
 source flow/backend_common.tcl
+source flow/trunk.tcl
 
-read_db $out_dir/8_groute.odb
+read_db $out_dir/9_1_trunk.odb
 set block [ord::get_db_block]
 set summary $report_dir/9_droute.txt
 file delete $summary
@@ -12,8 +13,19 @@ filler_placement $filler_cells
 check_placement
 global_connect
 
+# trunk of flow/droute_trunk.tcl held
+clear_access_points
+write_figure $summary trunk_nets_held [hold_trunk]
+set leaf_nets {}
+foreach net [clock_tree_nets] {
+  if {![$net isSpecial]} {
+    lappend leaf_nets $net
+  }
+}
+
 proc route {} {
   detailed_route -output_drc $::report_dir/9_droute_drc.rpt -verbose 1
+  stop_on_open_clock_nets $::leaf_nets "after a main pass"
 }
 
 proc antenna_count {} {
@@ -23,7 +35,7 @@ proc antenna_count {} {
   if {[regexp {Found (\d+) net violations} $text -> count]} {
     return $count
   }
-  return 0
+  error "antennas: no count of net violations in the check's report"
 }
 
 route
@@ -42,6 +54,8 @@ while {$antennas && $round < 3} {
 }
 write_figure $summary antenna_rounds $round
 write_figure $summary antenna_nets $antennas
+release_trunk
+stop_on_open_clock_nets [clock_tree_nets] "at the end of the route"
 
 set markers 0
 if {[file exists $report_dir/9_droute_drc.rpt]} {

@@ -306,9 +306,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_backend_routing
 layer_adjustments
-utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $report_dir/9_eco_congestion.rpt
-set text [utl::teeStringEnd]
+set text [routed_with_congestion $report_dir/9_eco_congestion.rpt -allow_congestion]
 set dropped [regexp -all {GRT-0273} $text]
 write_figure $summary eco_rules_dropped $dropped
 if {$dropped} {
@@ -323,9 +321,9 @@ if {$dropped} {
 # without pin swaps, which would leave the SPEF of a net naming the other
 # pin. Its rebuffering stopped on a net of the incremental session
 # (RSZ-0074) and its buffer removal crashed (eco_r20).
-# The whole reroute after the repair moved the worst slack by 0.11 ns
-# against the estimate (eco_r22), so setup is repaired with that much to spare.
-set setup_margin 0.15
+# The whole reroute after the repair lost 0.18 ns of worst slack against
+# the estimate (route_r25), so setup is repaired with that much to spare.
+set setup_margin 0.18
 foreach round {1 2 3} {
   global_route -start_incremental
   size_drivers $summary eco_round${round}_sized
@@ -337,8 +335,7 @@ foreach round {1 2 3} {
   size_drivers $summary eco_round${round}_sized_after_repair
   buffer_nets $summary eco_round${round}_buffers [unsized_nets]
   legalize_changed $before
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/9_eco_congestion_round${round}.rpt
+  routed_with_congestion $report_dir/9_eco_congestion_round${round}.rpt -end_incremental -allow_congestion
   annotate
   lassign [unannotated_drivers] bare partial
   write_figure $summary eco_round${round}_unannotated_drivers $bare

@@ -1,8 +1,9 @@
 source flow/common.tcl
 source flow/backend_common.tcl
+source flow/trunk.tcl
 source flow/eco_common.tcl
 
-read_db $out_dir/9_eco_repair.odb
+read_db $out_dir/9_eco_trunk.odb
 read_corner_libs
 read_built_constraints slow $func_sdc
 set_kit_rc $corner_roles
@@ -13,27 +14,29 @@ file delete $summary
 # The incremental global route leaves wires with diagonal steps at off-grid
 # pins (macro and port pins) of the nets that it routed, and the detailed
 # router stopped on them (DRT-1010) whenever only the touched nets were
-# routed again (eco_r12). Every signal wire goes, the guides of the global
-# route stay, and the whole design is routed again from them. The clock
-# nets keep their non-default rule.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-write_figure $summary eco_wires_removed $removed
+# routed again (eco_r12). Every signal wire was removed by
+# flow/eco_route_trunk.tcl, which routed the trunk again, the guides of the
+# global route stay, and the rest of the design is routed again from them.
+# The clock nets keep their non-default rule.
 
 set_kit_routing
 filler_placement $filler_cells
 check_placement
 global_connect
 
+# trunk of flow/eco_route_trunk.tcl held
+clear_access_points
+write_figure $summary trunk_nets_held [hold_trunk]
+set leaf_nets {}
+foreach net [clock_tree_nets] {
+  if {![$net isSpecial]} {
+    lappend leaf_nets $net
+  }
+}
+
 proc route {} {
   detailed_route -output_drc $::report_dir/9_eco_drc.rpt -verbose 1
+  stop_on_open_clock_nets $::leaf_nets "after a main pass"
 }
 
 proc antenna_count {} {
@@ -43,7 +46,7 @@ proc antenna_count {} {
   if {[regexp {Found (\d+) net violations} $text -> count]} {
     return $count
   }
-  return 0
+  error "antennas: no count of net violations in the check's report"
 }
 
 route
@@ -62,6 +65,8 @@ while {$antennas && $round < 3} {
 }
 write_figure $summary antenna_rounds $round
 write_figure $summary antenna_nets $antennas
+release_trunk
+stop_on_open_clock_nets [clock_tree_nets] "at the end of the route"
 
 set markers 0
 if {[file exists $report_dir/9_eco_drc.rpt]} {

@@ -251,9 +251,13 @@ set west_free [expr {[width $cword_1] + $halo}]
 spread_north $handshakes $west_free $c2_west
 
 # The clock pin sits above channel C2, where the trunk comes down, with the
-# register clock enable beside it for the clock gate.
+# register clock enable beside it for the clock gate. It is a Metal4 pin at
+# the trunk's width, so that the clk net is one Metal4 wire down to the root
+# buffer and a via stack onto its input.
 set spine_x [expr {($c2_west + $c2_east) / 2}]
-spread_north clk [expr {$spine_x - 2}] [expr {$spine_x + 2}]
+set clk_x [snap [expr {$core_x + $spine_x}] $track]
+place_pin -pin_name clk -layer Metal4 -location [list $clk_x $die_height] \
+  -pin_size {0.4 0.72} -force_to_die_boundary
 spread_north reg_clk_en [expr {$spine_x + 8}] [expr {$spine_x + 12}]
 spread_north $registers [expr {$east_x + [width $cpar_1] + $halo}] $core_width
 

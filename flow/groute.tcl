@@ -29,16 +29,14 @@ check_trunk_rule "before routing"
 set_backend_routing
 layer_adjustments
 
-proc route_and_count {args} {
-  utl::teeStringBegin
-  global_route {*}$args
-  set text [utl::teeStringEnd]
+proc route_and_count {report args} {
+  set text [routed_with_congestion $report {*}$args]
   set overflow -1
   regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $text -> overflow
   return [list $overflow [regexp -all {GRT-0273} $text]]
 }
 
-lassign [route_and_count -congestion_report_file $report_dir/8_groute_congestion.rpt -verbose] overflow dropped
+lassign [route_and_count $report_dir/8_groute_congestion.rpt -verbose] overflow dropped
 write_figure $summary overflow $overflow
 write_figure $summary rules_dropped $dropped
 
@@ -51,6 +49,10 @@ check_trunk_rule "after routing"
 
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+file delete $report_dir/8_groute_congestion_antennas.rpt
+if {[file exists $congestion_report]} {
+  file rename $congestion_report $report_dir/8_groute_congestion_antennas.rpt
+}
 check_placement
 global_connect
 
@@ -63,7 +65,16 @@ report_slacks $summary routed
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
-global_route -end_incremental -allow_congestion
+routed_with_congestion $report_dir/8_groute_congestion_electrical.rpt -end_incremental -allow_congestion
+
+# The reroutes of repair_design can leave an edge usage below zero, which
+# repair_timing's session read as 65535 and stopped on (GRT-0229, trunk_r26).
+# The design is therefore routed again from scratch before timing repair.
+lassign [route_and_count $report_dir/8_groute_congestion_rerouted.rpt -allow_congestion -verbose] overflow dropped
+write_figure $summary rerouted_overflow $overflow
+if {$dropped} {
+  error "groute: the router dropped the rule of $dropped nets (GRT-0273)"
+}
 estimate_parasitics -global_routing
 
 global_route -start_incremental
@@ -74,11 +85,8 @@ detailed_placement
 # Repair's reroute may leave a few gcells one track over (three in
 # route_r23), which the detailed router resolves, so the count is recorded
 # and only a larger one stops the flow.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/8_groute_congestion_repaired.rpt
-set repaired_overflow 0
-if {[file exists $report_dir/8_groute_congestion_repaired.rpt]} {
-  set repaired_overflow [regexp -all -line {^violation type} [exec cat $report_dir/8_groute_congestion_repaired.rpt]]
-}
+routed_with_congestion $report_dir/8_groute_congestion_repaired.rpt -end_incremental -allow_congestion
+set repaired_overflow [congested_gcells $report_dir/8_groute_congestion_repaired.rpt]
 write_figure $summary repaired_overflow_gcells $repaired_overflow
 if {$repaired_overflow > 20} {
   error "groute: $repaired_overflow congested gcells after repair"

@@ -181,6 +181,121 @@ foreach net [tree_nets] {
     {*}$widths [um $lower] $stack_vias]
 }
 
+# spacing on the trunk layers
+# Every shape of another net, and every supply stripe, must keep twice the
+# layer's spacing from a trunk shape, as the trunk rule asks. Shapes go
+# into buckets of 2 um so that only near pairs are measured.
+set rule_spacing {}
+foreach name $trunk_layers {
+  dict set rule_spacing $name [expr {2 * [[$tech findLayer $name] getSpacing]}]
+}
+set reach [tcl::mathfunc::max {*}[dict values $rule_spacing]]
+set bucket [ord::microns_to_dbu 2.0]
+
+proc trunk_layer_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          set x [$point getX]
+          set y [$point getY]
+          foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $::trunk_layers} continue
+            lappend rects [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $::trunk_layers} continue
+        lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni $::trunk_layers} continue
+      lappend rects [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $rects
+}
+
+set trunk {}
+foreach net [tree_nets] {
+  set loads 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    incr sinks [sink $iterm]
+  }
+  if {$loads && !$sinks} {
+    dict set trunk [$net getName] 1
+  }
+}
+set shapes {}
+set buckets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach rect [trunk_layer_rects $net] {
+    lassign $rect layer x1 y1 x2 y2
+    set index [llength $shapes]
+    lappend shapes [list $name {*}$rect]
+    for {set i [expr {($x1 - $reach) / $bucket}]} {$i <= ($x2 + $reach) / $bucket} {incr i} {
+      for {set j [expr {($y1 - $reach) / $bucket}]} {$j <= ($y2 + $reach) / $bucket} {incr j} {
+        dict lappend buckets "$layer $i $j" $index
+      }
+    }
+  }
+}
+set spacing_failures 0
+set closest {}
+set seen [dict create]
+set index -1
+foreach item $shapes {
+  lassign $item name layer ax1 ay1 ax2 ay2
+  incr index
+  if {![dict exists $trunk $name]} continue
+  set minimum [dict get $rule_spacing $layer]
+  for {set i [expr {$ax1 / $bucket}]} {$i <= $ax2 / $bucket} {incr i} {
+    for {set j [expr {$ay1 / $bucket}]} {$j <= $ay2 / $bucket} {incr j} {
+      if {![dict exists $buckets "$layer $i $j"]} continue
+      foreach other [dict get $buckets "$layer $i $j"] {
+        lassign [lindex $shapes $other] other_name - bx1 by1 bx2 by2
+        if {$other_name eq $name} continue
+        set pair [expr {$index < $other ? "$index $other" : "$other $index"}]
+        if {[dict exists $seen $pair]} continue
+        dict set seen $pair 1
+        set dx [expr {max(0, max($ax1, $bx1) - min($ax2, $bx2))}]
+        set dy [expr {max(0, max($ay1, $by1) - min($ay2, $by2))}]
+        set gap [expr {round(sqrt($dx * $dx + $dy * $dy))}]
+        if {$closest eq "" || $gap < $closest} {
+          set closest $gap
+        }
+        if {$gap >= $minimum} continue
+        incr spacing_failures
+        lappend failures "$name: $layer shape at ([um $ax1], [um $ay1]) [um $gap] um from $other_name, below [um $minimum] um"
+      }
+    }
+  }
+}
+
 set format "%-40s %-6s %5s %-6s %10s %10s %6s %6s %9s %6s"
 puts [format $format net role loads rule "Metal4 um" "Metal5 um" "M4 w" "M5 w" "lower um" "vias"]
 foreach row [lsort -index 0 $rows] {
@@ -190,6 +305,8 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 puts "lower layers: $lower_count segments, [um $lower_total] um in all, longest [um $lower_longest] um"
+puts "spacing: [llength $shapes] shapes on [join $trunk_layers { and }], [dict size $seen] pairs within reach,\
+closest [expr {$closest eq {} ? {-} : [um $closest]}] um, $spacing_failures below twice the layer spacing"
 puts "trunk_report: $held nets above the leaves, $leaves leaf nets, $segment_count segments, [llength $failures] failed"
 if {[llength $failures]} {
   exit 1

@@ -1,0 +1,70 @@
+source flow/common.tcl
+read_db $::env(CHECKPOINT)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc inst_box {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $name.* [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "band_density: [llength $found] macros match $name"
+  }
+  return [[lindex $found 0] getBBox]
+}
+
+# band limits from the macro rows
+set row_s [inst_box u_wbuf_lo]
+set row_m1 [inst_box u_rbuf_lo]
+set row_m2 [inst_box u_cword_0]
+set regions [list \
+  "pin strip" [$core yMin] [$row_s yMin] \
+  "row S channels" [$row_s yMin] [$row_s yMax] \
+  "band A" [$row_s yMax] [$row_m1 yMin] \
+  "row M1 channels and gap" [$row_m1 yMin] [$row_m2 yMin] \
+  "band B with rows M2 and N" [$row_m2 yMin] [$core yMax]]
+
+set free {}
+set used {}
+set count {}
+foreach {name low high} $regions {
+  dict set free $name 0
+  dict set used $name 0
+  dict set count $name 0
+}
+
+# free area is the rows' area, which the halos already cut around the macros
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {name low high} $regions {
+    if {$y >= $low && $y < $high} {
+      dict set free $name [expr {[dict get $free $name] + double([$box dx]) * [$box dy]}]
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {name low high} $regions {
+    if {$y >= $low && $y < $high} {
+      dict set used $name [expr {[dict get $used $name] + double([$box getDX]) * [$box getDY]}]
+      dict incr count $name
+    }
+  }
+}
+
+set area_unit [expr {pow([$block getDbUnitsPerMicron], 2)}]
+puts [format "%-28s %8s %12s %12s %8s" region cells "cells um2" "free um2" density]
+foreach {name low high} $regions {
+  set free_area [expr {[dict get $free $name] / $area_unit}]
+  set used_area [expr {[dict get $used $name] / $area_unit}]
+  set density [expr {$free_area > 0 ? 100.0 * $used_area / $free_area : 0}]
+  puts [format "%-28s %8d %12.0f %12.0f %7.1f%%" $name [dict get $count $name] $used_area $free_area $density]
+}
