@@ -207,6 +207,51 @@ foreach net [clock_tree_nets] {
 write_figure $summary split_nets $split
 detailed_placement
 
+# early leaves for the hit selects
+# The hit-select registers of the check cache choose the check word on
+# every read-return path, and 92 of the worst setup paths of route_r27's
+# global route start at hold_hit[1] (-0.49 ns). Their tap in band B clocks
+# them about 0.4 ns after the read-return registers in band A capture. Each
+# gets a leaf buffer of its own, driven from three levels above its leaf,
+# so that it launches about when those registers capture. Their inputs
+# have over 3 ns of setup slack to give.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set early 0
+foreach inst [$block getInsts] {
+  if {![string match {u_check_cache.hold_hit*} [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match clock_tap_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set leaf [clock_net clock_early_$early]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_early_buffer_$early]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  write_figure $summary "early_[$inst getName]" "[$net getName], $level levels up"
+  incr early
+}
+if {$early != 2} {
+  error "cts: $early hit-select registers found, two expected"
+}
+global_connect
+detailed_placement
+
 # The kit's fanout limit of eight holds on the clock too. The tree builder
 # skips the buffers of short H-tree levels and then drives more from one
 # buffer, which the buffer distance of 100 um avoids here.
