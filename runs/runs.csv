@@ -63,3 +63,4 @@ signoff_r25,2026-12-24,5bd79d6,signoff,0.046,,0.040,0,0,971274,56682,54.5,signof
 signoff_r25_release,2026-12-24,1f61d57,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --release from the repository on route_r25's databases with the recorded figures committed: SIGNOFF PASS with 30 checks passing (lock and record included; DRC 635 s)
 trunk_r26,2026-12-24,74449fb,droute,-0.419,-2.52,0.006,0,0,972511.1,56872,54.5,trunk patch of trunk_r25 in make route at 6 threads: trunk pass 198 s clean and main pass with the trunk FIXED 3131 s with 3 antenna rounds and no marker; 2 trunk nets left with no wire so the trunk report on 9_droute.odb gives 2 of 2622 failed (not routed) with 0 lower-layer segments and no mixed net; 2 trunk-to-signal gaps of 0.12 um on Metal5; timing extracted with those 2 clock nets open; cells and area after the ECO repair (+0.044 ns estimated); ECO route trunk pass crashed (signal 11 in dbITerm::setAccessPoint) until a841e71 cleared the old access points; ECO route first pass 27 min with 0 markers then stopped at the time limit in its first antenna round (10 nets); no final database
 signoff_r25_make,2026-12-24,ddad6f7,signoff,0.046,,0.040,0,0,971274,56682,54.5,make signoff NUM_THREADS=10 in a second clean clone (route stages built there at the same flow files and identical to route_r25's): SIGNOFF PASS with 29 checks passing and the record compared; project checks pass with bad cases caught except check-trunk (1117 of 2862) so make exits 1
+views_cts_r27,2026-12-24,49ebb52 and 56d5fed,views,,,,,,,,,Liberty and SDC views on a copy of 7_cts.odb of cts_r27 with estimated parasitics (no routed database yet): functional model 1586 and shift model 1588 tables a corner matching underated within 0.01 ps; 515 of 528 ports with arcs and 13 without (constant by case analysis or tie; or read by no cell) against 110 in views_r25; check-views caught both cases (1 and 97 ports)

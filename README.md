@@ -146,12 +146,15 @@ later stages, `make scan-sim xcheck upset core-reset-write` for the project's ow
 ## Views
 
 `make views` builds the hand-off views for chip integration: GDS, LEF
-abstract, Verilog with and without supply pins, and Liberty, SPEF and SDC
-at the slow, typical and fast corners. They go to `views/` in the build
+abstract, Verilog with and without supply pins, SPEF and SDC at the slow,
+typical and fast corners, and Liberty of the functional and the shift mode
+at each corner. They go to `views/` in the build
 folder (`build/larache_iecc/views`), and they come from the routed
 database that `make route` leaves in that same build folder, so the target
 routes first when the route is not up to date. Each script checks its
-view and fails the target on a wrong one. The views, their checks and
+view and fails the target on a wrong one, a Liberty model with a port
+without an arc included; `make check-views` shows that check failing on
+its bad cases. The views, their checks and
 their limits are described in the Larache-IECC integration, Views and
 Timing model.
 
