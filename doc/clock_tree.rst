@@ -49,6 +49,11 @@ Structure
      - ``clkbuf_*``, sg13g2_buf_2, _4 or _8
      - ``clknet_*``
      - built by ``clock_tree_synthesis`` below each tap net
+   * - early leaf
+     - ``clock_early_buffer_<n>``, sg13g2_buf_8
+     - ``clock_early_<n>``
+     - beside ``u_check_cache.hold_hit[0]`` and ``[1]``, each driven from
+       three levels above the register's own leaf
    * - clock gate
      - ``u_clock_divider.u_gate.u_cell``, sg13g2_slgcp_1
      - ``reg_clk``
@@ -84,6 +89,15 @@ level. At 300 um it skipped the buffers of short levels and drove 32
 buffers from one, so the clock tree stage stops if any net of the tree
 drives more than eight loads.
 
+The two hit-select registers of the check cache choose the check word
+for every read-return path, which crosses from band B to the read-return
+registers in band A. Their tap trees clocked them about 0.4 ns after
+those registers capture, and 92 of the failing setup paths of route_r27's
+global route started at ``hold_hit[1]``. Each of them therefore hangs on
+an early leaf of its own, a buffer driven from three levels higher in the
+same tap tree, so that it launches about when the read-return registers
+capture. Their own inputs have more than 3 ns of setup slack.
+
 Trunk rule
 ----------
 
@@ -103,10 +117,25 @@ after routing and stops if the router has dropped any.
 The global router takes Metal4 and Metal5 as its clock layer range. It
 applies that range to every net that it counts as a clock net, leaf nets
 included, so leaf nets also run on Metal4 and Metal5 and drop to their
-register pins through via stacks. The detailed router follows the
-guides between the pins, but it reaches most trunk pins through short
-jogs on Metal2 and Metal3 rather than a straight via stack, which the
-trunk report counts as faults (see below).
+register pins through via stacks.
+
+The detailed router reaches a pin through short Metal2 and Metal3 jogs
+wherever its guides allow, and it reads a routed wire back at the layer's
+default width, whatever the wire's rule. The trunk is therefore routed in
+a pass of its own before each detailed route of ``make route``, with
+Metal4 and Metal5 as the only routing layers and every other net set
+aside, so that each trunk pin is reached by a plain via stack. For the
+main pass that follows, the trunk is turned into special wiring at its
+drawn size, which the router never reroutes, and a routing blockage
+0.21 um wider on every side than each trunk shape on Metal4 and Metal5
+keeps other wires at twice the layer spacing. After the main pass and
+its antenna rounds the blockages go, and the trunk is written back as the
+wire that the trunk pass left. Every pass is followed by a check that
+each clock net has its wire and that its wires and vias join all its
+pins, and the route stops on the first that fails. Antenna diodes on
+trunk nets are placed and routed in the trunk pass. The clock pin is a
+Metal4 pin at the trunk width, with the root buffer's input pin under
+it.
 
 At 0.40 um the spine and the ribs have 0.26 ohm/um (Metal4 and Metal5
 are 0.103 ohm per square). The spine is about 950 um long, and the
@@ -150,23 +179,34 @@ Flow
      - ``8_groute.odb``
      - trunk rule checked, global route, antenna diodes, repair with
        global-route parasitics, incremental route
+   * - ``flow/droute_trunk.tcl``
+     - ``9_1_trunk.odb``
+     - filler cells, detailed route of the trunk nets alone on Metal4 and
+       Metal5, antenna repair of the trunk, clock nets checked
    * - ``flow/droute.tcl``
      - ``9_droute.odb``
-     - filler cells, detailed route, up to three rounds of antenna repair
+     - filler cells, trunk held as special wiring with its blockages,
+       detailed route, up to three rounds of antenna repair, trunk
+       written back, clock nets checked after every pass
    * - ``flow/eco.tcl``
      - ``9_eco_repair.odb``
-     - extraction at both corners into SPEF, fillers out, a full global
-       route for fresh guides, then two rounds in an incremental session:
+     - extraction at three corners into SPEF, fillers out, a full global
+       route for fresh guides, then three rounds in an incremental session:
        drivers of slew and capacitance violations sized up, setup repair
-       by sizing alone (margin 0.03 ns), hold repair (no margin), SPEF read
-       back, a buf_4 after each violating driver that has no larger size,
+       by sizing alone (margin 0.18 ns), hold repair (no margin), SPEF read
+       back, repair buffers far from a single-size driver moved next to
+       it, a buffer after each violating driver that has no larger size,
        changed cells legalised with the others locked, nets that the
        round created estimated from the global route
+   * - ``flow/eco_route_trunk.tcl``
+     - ``9_eco_trunk.odb``
+     - every signal wire and the old access points removed, trunk routed
+       again as before the detailed route
    * - ``flow/eco_route.tcl``
      - ``9_eco.odb``
-     - every signal wire removed, fillers, detailed route of the whole
-       design from the guides, up to three rounds of antenna repair,
-       extraction again for the stage's report
+     - trunk held, detailed route of the whole design from the guides, up
+       to three rounds of antenna repair, trunk written back, clock nets
+       checked, extraction again for the stage's report
    * - ``flow/finish.tcl``, ``flow/stream.py``
      - ``final.odb``, ``final.def``, ``final.gds``
      - placement and antenna checks, DEF and GDS
@@ -275,34 +315,23 @@ sums the lower-layer segments at the end. It fails when:
 - a via whose lower layer is below Metal4 lies more than 0.5 um from
   every pin of the net
 - a net drives clock buffers and sinks together
+- a shape of the net on Metal4 or Metal5, wire or via, lies closer than
+  twice the layer's spacing (0.42 um) to a shape of another net on the
+  same layer, supply stripes included
 
 Vias are not wire segments. A via stack from Metal4 down to a buffer's
-Metal1 pin or to the Metal2 ``clk`` pin is allowed, and its enclosures
-on Metal1 to Metal3 are part of the via, so the report counts the stack
-but does not measure it. Spacing is not measured by the report, and is
-left to the router's own checks and to sign-off DRC. ``make check-trunk``
-runs the report on ``final.odb`` and then runs it once for each case
-under ``tests/cases/trunk_*.tcl``, each of which must make it fail:
+Metal1 pin is allowed, and its enclosures on Metal1 to Metal3 are part of
+the via, so the report counts the stack but does not measure it. The
+spacing is measured between the drawn rectangles, corner to corner where
+they do not face each other. ``make check-trunk`` runs the report on
+``final.odb`` and then runs it once for each case under
+``tests/cases/trunk_*.tcl``, each of which must make it fail:
 ``trunk_metal3_jog.tcl`` adds a single-width Metal3 segment to the spine,
-and ``trunk_rule_stripped.tcl`` takes the rule off one rib.
+``trunk_rule_stripped.tcl`` takes the rule off one rib, and
+``trunk_signal_close.tcl`` runs a signal wire 0.3 um beside a trunk wire.
 
-On the routed stand-in top of run be_standin_1 the report fails. The
-rule, the widths and the layers between the cells are right on every
-trunk net, and the spine and ribs run on Metal4 and Metal5 at 0.40 um,
-but the router's pin access leaves Metal2 and Metal3 jogs at most trunk
-pins. An excerpt:
-
-::
-
-    net                    role   loads rule    Metal4 um  Metal5 um   M4 w   M5 w  lower um   vias
-    clock_rib_a            trunk      8 trunk      44.100   1572.120    0.4    0.4     1.800     27
-    clock_spine            trunk      3 trunk    1084.860    634.080    0.4    0.4     2.880     13
-    FAIL clk: Metal2 segment (1404.380, 1362.800) to (1404.580, 1375.500), width 0.200
-    FAIL clock_spine: Metal3 segment (1405.820, 1063.760) to (1408.900, 1063.960), width 0.200
-    lower layers: 596 segments, 1886.575 um in all, longest 49.440 um
-    trunk_report: 188 nets above the leaves, 512 leaf nets, 1745 segments, 883 failed
-
-The ``clk`` net cannot avoid Metal2 as long as the clock pin itself is on
-Metal2, because the root buffer stands 12 um below it. The case
-``trunk_metal3_jog.tcl`` adds exactly one fault to that run, its own
-20 um Metal3 segment.
+``make check-clock-open`` runs the route's own check of the clock nets
+(``tests/clock_open.tcl``) on ``final.odb`` and then on two cases that it
+must stop on: ``clock_open_no_wire.tcl`` removes the wire of one rib, and
+``clock_open_pin_apart.tcl`` removes the paths that reach one pin of the
+clock net with the most pins.
