@@ -244,17 +244,20 @@ global routing of the new one.
        spilled into band A, and the free area counted for band B includes
        the blocked channel parts of row M2, the keep-outs and the gap row.
      - moderate
-     - Kept for route_r24, since fewer band B cells now stand in band A.
-       The figures are measured again on route_r24 before the heights
-       change again.
-     - route_r24 global route
+     - Kept. Measured on route_r28 by ``make band-density`` (cell area
+       over free row area): band A 33.4% and band B 47.1% at global
+       placement, 35.3% and 48.4% after detailed placement. The band
+       heights were not changed, since route_r28 routes with no overflow
+       at global route and no marker after the detailed route.
+     - route_r28 placement
      - open
    * - DR-23
      - The band areas are typed into the floorplan script, so they do not
        follow a change of ``REQ_ENTRIES``.
      - low
-     - They name the run that measured them. ``REQ_ENTRIES`` is frozen
-       at 16.
+     - They name the run that measured them (route_r23), and
+       ``REQ_ENTRIES`` stays at 16 in route_r28. A change of
+       ``REQ_ENTRIES`` needs the areas measured again.
      - floorplan script comment
      - open
    * - DR-24

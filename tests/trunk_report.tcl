@@ -28,6 +28,12 @@ proc sink {iterm} {
   return 0
 }
 
+# An antenna diode is a load of neither kind, so it leaves a leaf net a
+# leaf and a trunk net a trunk.
+proc diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
 proc tree_nets {} {
   set pending [list [[$::block findBTerm clk] getNet]]
   set nets {}
@@ -88,7 +94,7 @@ foreach net [tree_nets] {
   set loads 0
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [diode $iterm]} continue
     incr loads
     incr sinks [sink $iterm]
   }
@@ -241,7 +247,7 @@ foreach net [tree_nets] {
   set loads 0
   set sinks 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || [diode $iterm]} continue
     incr loads
     incr sinks [sink $iterm]
   }
