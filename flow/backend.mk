@@ -3,6 +3,7 @@ GROUTE_DB = $(OUT_DIR)/8_groute.odb
 DROUTE_DB = $(OUT_DIR)/9_droute.odb
 ECO_REPAIR_DB = $(OUT_DIR)/9_eco_repair.odb
 ECO_DB = $(OUT_DIR)/9_eco.odb
+ECO_CLEAN_DB = $(OUT_DIR)/9_eco_clean.odb
 FINAL_DB = $(OUT_DIR)/final.odb
 FINAL_DEF = $(OUT_DIR)/final.def
 FINAL_GDS = $(OUT_DIR)/final.gds
@@ -67,9 +68,17 @@ $(ECO_DB): $(HASH_DIR)/eco_route.md5
 	$(call run,$(OPENROAD) flow/eco_route_trunk.tcl,9_eco_route_trunk)
 	$(call run,$(OPENROAD) flow/eco_route.tcl,9_eco_route)
 
+# one more pass with the trunk as FIXED wire, for the via stacks that the
+# main pass does not see
+$(HASH_DIR)/eco_clean.md5: $(ECO_DB) FORCE
+	$(call hash,$(ECO_DB) flow/eco_clean.tcl flow/trunk.tcl flow/backend_common.tcl flow/common.tcl $(TECH))
+
+$(ECO_CLEAN_DB): $(HASH_DIR)/eco_clean.md5
+	$(call run,$(OPENROAD) flow/eco_clean.tcl,9_eco_clean)
+
 # The GDS is streamed from the DEF of the final database.
-$(HASH_DIR)/finish.md5: $(ECO_DB) FORCE
-	$(call hash,$(ECO_DB) flow/finish.tcl flow/stream.py flow/common.tcl $(TECH))
+$(HASH_DIR)/finish.md5: $(ECO_CLEAN_DB) FORCE
+	$(call hash,$(ECO_CLEAN_DB) flow/finish.tcl flow/stream.py flow/common.tcl $(TECH))
 
 $(FINAL_GDS): $(HASH_DIR)/finish.md5
 	$(call run,$(OPENROAD) flow/finish.tcl,10_final)
