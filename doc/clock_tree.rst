@@ -235,15 +235,14 @@ with delay cells.
 Latency and skew
 ----------------
 
-The figures below are from route_r25 (commit 5bd79d6), on its routed
-database after the ECO with extracted parasitics, one corner a session (``make route``,
+The figures below are from route_r28 (commit 6a01c74), on its final
+database with extracted parasitics, one corner a session (``make route``,
 ``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on
 ``core_clk``, 75 on ``reg_clk`` and 16 macro clock pins, under 20 register
-taps of 326 to 389 registers, with 1,227 clock nets, 287 of them above the
-leaves. Latency is the late arrival of the rising edge at the register
-clock pins. The port offset is the largest distance of a port register's
-latency from the mean, against the sign-off bound of 300 ps (500 ps with
-macros).
+taps, with 1,229 clock nets, 287 of them above the leaves. Latency is the
+late arrival of the rising edge at the register clock pins. The port
+offset is the largest distance of a port register's latency from the
+mean, against the sign-off bound of 300 ps (500 ps with macros).
 
 .. list-table::
    :header-rows: 1
@@ -253,41 +252,42 @@ macros).
      - slow
      - fast
    * - ``core_clk`` registers, latency (ns)
-     - 1.144 to 1.414
-     - 0.494 to 0.648
+     - 0.918 to 1.441
+     - 0.438 to 0.672
    * - ``core_clk`` registers, mean latency (ns)
-     - 1.251
-     - 0.556
+     - 1.266
+     - 0.572
    * - register skew (ns)
-     - 0.270
-     - 0.154
+     - 0.523
+     - 0.234
    * - macro clock pins, latency (ns)
-     - 0.802 to 1.112
-     - 0.370 to 0.506
+     - 0.827 to 1.153
+     - 0.390 to 0.533
    * - port registers (162), largest offset from the mean (ns)
-     - 0.135
-     - 0.052
+     - 0.128
+     - 0.061
    * - ``reg_clk`` registers, latency (ns)
-     - 1.068 to 1.087
-     - 0.442 to 0.451
+     - 1.061 to 1.075
+     - 0.446 to 0.451
    * - ``reg_clk`` port registers (9), largest offset (ns)
-     - 0.009
-     - 0.004
+     - 0.006
+     - 0.002
    * - largest clock transition (ns)
-     - 0.152
-     - 0.110
+     - 0.169
+     - 0.127
    * - gating check on GATE, setup / hold slack (ns)
-     - 2.005 / 0.995
-     - 2.817 / 0.414
+     - 1.923 / 1.064
+     - 2.764 / 0.458
    * - setup / hold WNS, functional mode (ns)
-     - -0.094 / 0.093
-     - 2.483 / 0.025
+     - +0.102 / +0.146
+     - +2.466 / +0.028
 
-The setup figure is the flow's own extraction; sign-off reads +0.046 ns
-on the same database (signoff_r25). In the shift mode the 7,155
-flip-flops on ``scan_clk`` see 1.068 to 1.414 ns at the slow corner (skew
-0.346 ns, port offset 0.178 ns) and 0.442 to 0.648 ns at the fast one
-(0.206 ns, 0.113 ns).
+Sign-off reads +0.201 ns of setup and +0.048 ns of hold on the same
+database (signoff_r28). The register skew is larger than in route_r25
+(0.270 ns); which registers set the new minimum was not examined. In the
+shift mode the
+7,155 flip-flops on ``scan_clk`` see the same latencies, with a port
+offset of 0.201 ns at the slow corner and 0.125 ns at the fast one.
 
 Most of the register skew comes from the depth of the tap trees, which
 ranges from three to five buffers for the same share of registers,

@@ -64,3 +64,12 @@ signoff_r25_release,2026-12-24,1f61d57,signoff,0.046,,0.040,0,0,971274,56682,54.
 trunk_r26,2026-12-24,74449fb,droute,-0.419,-2.52,0.006,0,0,972511.1,56872,54.5,trunk patch of trunk_r25 in make route at 6 threads: trunk pass 198 s clean and main pass with the trunk FIXED 3131 s with 3 antenna rounds and no marker; 2 trunk nets left with no wire so the trunk report on 9_droute.odb gives 2 of 2622 failed (not routed) with 0 lower-layer segments and no mixed net; 2 trunk-to-signal gaps of 0.12 um on Metal5; timing extracted with those 2 clock nets open; cells and area after the ECO repair (+0.044 ns estimated); ECO route trunk pass crashed (signal 11 in dbITerm::setAccessPoint) until a841e71 cleared the old access points; ECO route first pass 27 min with 0 markers then stopped at the time limit in its first antenna round (10 nets); no final database
 signoff_r25_make,2026-12-24,ddad6f7,signoff,0.046,,0.040,0,0,971274,56682,54.5,make signoff NUM_THREADS=10 in a second clean clone (route stages built there at the same flow files and identical to route_r25's): SIGNOFF PASS with 29 checks passing and the record compared; project checks pass with bad cases caught except check-trunk (1117 of 2862) so make exits 1
 views_cts_r27,2026-12-24,49ebb52 and 56d5fed,views,,,,,,,,,Liberty and SDC views on a copy of 7_cts.odb of cts_r27 with estimated parasitics (no routed database yet): functional model 1586 and shift model 1588 tables a corner matching underated within 0.01 ps; 515 of 528 ports with arcs and 13 without (constant by case analysis or tie; or read by no cell) against 110 in views_r25; check-views caught both cases (1 and 97 ports)
+trunk_r27,2026-12-24,8aa8095,droute,,,,,0,,,,clock-tree testbed of route_r27's 7_cts.odb (1227 clock nets only; scripts in runs/trunk_r27): trunk pass 524/1/1/0 markers; main pass with the trunk held as special wiring and 7919 blockages 161 s with 0 markers and every clock net joined; trunk report 0 of 2665 with closest gap 0.44 um; ECO trunk pass on the result without crash
+route_r27,2026-12-24,8aa8095,route,-0.124,-0.43,0.013,0,0,972752.5,56913,54.5,make route NUM_THREADS=10 beside route_r28: trunk pass 273 s; detailed route 3354 s with 3 antenna rounds and 0 markers; trunk report 0 of 2646 after the detailed route and 0 of 2644 on final.odb (no lower segment; closest gap 0.44 um); ECO +0.051 estimated; ECO route 2474 s with 0 markers; setup open because hold_hit[1] launched 0.43 ns late; no sign-off run
+route_r27_recheck,2026-12-24,10bbe2f,cts,,,,,,,,,make check-trunk check-clock-open in route_r27's folder found cts.tcl changed and rebuilt tree and global route at 2 threads; stopped by its time-out in the detailed route; route_r27's 9_droute.odb and final.odb were kept and checked directly
+cts_r28,2026-12-24,uncommitted,cts,-0.069,-0.07,0.050,,,,,,flow/cts.tcl with the early leaves on a copy of route_r27's 6_dplace.odb at 4 threads: hold_hit[1] clocked at 1.198 ns instead of 1.599 ns; no path from it among the failing ones after the tree
+route_r28,2026-12-24,10bbe2f to 6a01c74,route,0.102,0.00,0.028,0,0,972950.2,56923,54.5,release 1.1 build: make signoff NUM_THREADS=8 in a clean clone; global route -0.154 after repair; detailed route 3530 s 0 markers; ECO +0.184 estimated; ECO route +0.104 with 0 markers; clean-up pass (6a01c74) found and cleared 123 faults beside trunk via stacks; trunk report 0 of 2653; 4 slow and 1 fast slew pins left; runs/route_r28.rst
+signoff_r28_first,2026-12-24,9f26de8,signoff,,,,,,,,,make signoff on route_r28 before the clean-up pass: project checks all pass with bad cases caught (trunk report 0 failed); sign-off routing failed (19 Metal3 shorts and 104 spacing faults beside trunk via stacks) and electrical failed; stopped in DRC together with a --record run started beside it
+signoff_r28,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,signoff run --record on route_r28's final database: SIGNOFF FAIL with 27 checks passing; electrical fails (4 pins at 0.930 ns on the net of place18068 at the slow corner, u_cword_1 A_MEN 0.396 ns at the fast corner); routing LVS DRC (2486 s) pass; power 83.982 mW; record written to runs/signoff.csv
+views_r28,2026-12-24,615cd08,views,,,,,,,,,make views on a copy of route_r28's final database: LEF 530 pins; netlists 56933 cells; functional Liberty 1586 tables and shift Liberty 1588 tables at each corner with 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners; make check-views caught both bad cases
+eco_fix_r28,2026-12-24,uncommitted,eco,,,,,,,,,a sizing stage for the slew pins left on route_r28's clean-up database: sized place18068 to sg13g2_buf_4 and stopped on place17022 (sg13g2_buf_16 driving u_cword_1 A_MEN) which has no larger size; not in the flow

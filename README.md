@@ -12,115 +12,126 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run route_r25 (flow/picture.py,
+The picture shows the routed design of run route_r28 (flow/picture.py,
 `make picture-routed`), north at the top: the second check-word bank in
 row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
 east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
-**The design is not signed off.** The whole sign-off run on route_r25
-(signoff_r25, runs/signoff_r25.rst) ends SIGNOFF PASS with 28 checks passing, with setup, hold,
-recovery, the electrical limits, routing, LVS and DRC all passing. The
-project's own trunk report still fails (1,117 of 2,862 trunk segments on
-Metal2 and Metal3 at buffer pin access) after three attempts on the clock
-tree alone (trunk_r22, trunk_r25) and one in the full flow (trunk_r26),
-and it stands in `signoff/pending` with its figure and cause. Every other project check passes with its bad
-cases caught.
+**The design is not signed off.** Release 1.1 (route_r28) passes every
+check of the sign-off command but one: 27 checks pass, and the electrical
+check fails on five pins over their slew limits, four at the slow corner
+on one net and one macro pin at the fast corner (signoff_r28,
+runs/signoff_r28.rst). They stand in `signoff/pending` with their cause.
+Setup, hold, routing, LVS and DRC pass, and the project's trunk report now
+passes on the final database with no clock segment off Metal4 and Metal5
+and no other wire within twice the layer spacing of the trunk. Every
+project check passes with its bad cases caught.
 
 ## Targets and results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.046 ns (sign-off); -0.094 ns in the flow's extraction | 5bd79d6 on route_r25, signoff_r25 |
-| reset recovery and removal | >= 0 | passes (flow: recovery +2.84 ns slow, release 4.75 ns after the edge) | 5bd79d6, signoff_r25; route_r25 |
-| hold | >= 0 at every corner | +0.040 ns (sign-off); +0.093 ns slow, +0.025 ns fast (flow) | 5bd79d6, signoff_r25; route_r25 |
-| estimate against extraction | within about 0.15 ns on the worst paths | -0.515 ns estimated after global-route repair, -0.503 ns extracted after the detailed route | c0c73aa, route_r25 (fit: bf334e3, rc_fit_r22) |
-| electrical limits | no slew, capacitance or fanout failure | passes | 5bd79d6, signoff_r25 |
-| routing, LVS, DRC | clean | pass | 5bd79d6, signoff_r25 |
-| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16, the lowest allowed (54,857 with buffers after synthesis, 56,682 routed) | 1_synth and final of route_r25 |
-| utilization | 52% | 54.5% routed (cells 971,274 um2, macros 742,723 um2) | 5bd79d6, route_r25 |
-| outline | die at most 3,225,000 um2, aspect 1.55 to 1.65 | die 2268.96 x 1421.28 um, 3,224,810 um2 (1.60:1); core 2249.76 x 1398.60 um | route_r25; goals pass in signoff_r25 |
-| global routing | no overflow | 0 overflow in 12 extra iterations | c0c73aa, route_r25 |
-| write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
-| read throughput | >= 1.0 beat a cycle | 1.000 | signoff_r25 bench `test=workload` |
-| read hit latency | <= 5 cycles | 5 | signoff_r25 bench `test=workload` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%); survivors answered in doc/test_checks.rst | signoff_r25 |
-| coverage | 90% of lines and branches | 99.61% of lines, 98.79% of branches | signoff_r25 |
-| gate-level simulation | every run from every start | 24 of 24 | signoff_r25 |
-| power | reported | 84.018 mW | signoff_r25 |
-| static IR drop | 3% per rail | VDD 1.191 mV (0.099%), VSS 0.988 mV (0.082%) | signoff_r25 |
-| clock trunk | Metal4 and Metal5 at double width, trunk report 0 failures | 1117 of 2862 segments fail on Metal2 and Metal3 pin access; a trunk pass with the trunk held as FIXED wire leaves none below Metal4, but lost two trunk wires in the full flow, not in the flow | 5bd79d6, route_r25; trunk_r22, trunk_r25, trunk_r26 |
+| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.201 ns (sign-off); +0.102 ns in the flow's extraction | 6a01c74, route_r28, signoff_r28 |
+| reset recovery and removal | >= 0 | passes | 6a01c74, signoff_r28 |
+| hold | >= 0 at every corner | +0.048 ns (sign-off); +0.146 ns slow, +0.095 ns typical, +0.028 ns fast (flow) | 6a01c74, signoff_r28; route_r28 |
+| estimate against extraction | within about 0.15 ns on the worst paths | -0.154 ns estimated after global-route repair, -0.191 ns extracted after the detailed route | 10bbe2f, route_r28 |
+| electrical limits | no slew, capacitance or fanout failure | **fails**: 4 pins at 0.930 ns against 0.9 ns (slow), `u_cword_1` A_MEN at 0.396 ns against 0.38 ns (fast) | 6a01c74, signoff_r28 |
+| routing, LVS, DRC | clean | pass | 6a01c74, signoff_r28 |
+| clock trunk | Metal4 and Metal5 at double width and spacing, trunk report 0 failures | 0 of 2,653 segments fail, none below Metal4, closest other shape 0.44 um | 6a01c74, route_r28 |
+| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16, the lowest allowed (54,857 with buffers after synthesis, 56,923 routed) | 1_synth and final of route_r28 |
+| utilization | 52% | 54.5% routed (cells 972,950 um2, macros 742,723 um2) | 6a01c74, route_r28 |
+| outline | die at most 3,225,000 um2, aspect 1.55 to 1.65 | die 2268.96 x 1421.28 um, 3,224,810 um2 (1.60:1); core 2249.76 x 1398.60 um | route_r28; goals pass in signoff_r28 |
+| global routing | no overflow | 0 overflow | 10bbe2f, route_r28 |
+| write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r28 bench `test=workload` |
+| read throughput | >= 1.0 beat a cycle | 1.000 | signoff_r28 bench `test=workload` |
+| read hit latency | <= 5 cycles | 5 | signoff_r28 bench `test=workload` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%); survivors answered in doc/test_checks.rst | signoff_r28 |
+| coverage | 90% of lines and branches | 99.61% of lines, 98.79% of branches | signoff_r28 |
+| gate-level simulation | every run from every start | 24 of 24 | signoff_r28 |
+| power | reported | 83.982 mW | signoff_r28 |
+| static IR drop | 3% per rail | VDD 1.172 mV (0.098%), VSS 0.963 mV (0.080%) | signoff_r28 |
 
 ## Closed and open
 
 Closed: the interface and specification documents, the Murphi models of
-the protocol and the merge pipeline (`make model`, rerun at 530f1f0 with
-the same state counts, doc/protocol.rst), the RTL at full size, the
-testbench with its twelve runs and a reference check in every run that no
-register write is taken during a core reset, coverage, mutants, the flow
-through detailed placement with its own stops, the floorplan and scan
-check (also the pin table and the macro spacing), the scan shift
-simulation, the four-state reset check, the upset check, the core-reset
-write check, the routed ECO as a stage of `make route`, the hand-off views
-(`make views`) and the integration document.
+the protocol and the merge pipeline (`make model`, doc/protocol.rst), the
+RTL at full size, the testbench with its twelve runs, coverage, mutants,
+the flow through detailed placement with its own stops, the floorplan and
+scan check, the scan shift simulation, the four-state reset check, the
+upset check, the core-reset write check, the routed ECO, the hand-off
+views (`make views`) with arcs for every port that is not constant or
+unread, and the integration document.
 
-**RTL freeze** is declared from commit 5a6a958 on: from then on an RTL
-change needs a reason from a report, a review or a failing test. The RTL
-has changed once since, at commit 0a0967c, for the two faults of the
-second design review (DR-20 and DR-21).
+**RTL freeze** is declared from commit 5a6a958 on. The RTL has changed
+once since, at commit 0a0967c, for the two faults of the second design
+review (DR-20 and DR-21). Release 1.1 changed no RTL.
 
-Closed since signoff_r20: the estimates fitted to extraction (rc_fit_r22),
-repair without `sg13g2_buf_1` and with margins at three corners, reset
-recovery, the electrical limits, the supply short, LVS and DRC (the one-row
-gap between rows M1 and M2), the congestion at C2 (bands at equal
-density, `u_cpar_0` flush east, route_r24), and setup: the routed ECO moves
-repair buffers next to single-size drivers and sizes with extracted
-parasitics, which took route_r25 from -0.503 ns to +0.046 ns in sign-off
-(runs/route_r25.rst).
+Closed since release 1.0:
 
-Open: the trunk report (1117 failures), with the cause and the attempts
-in runs/trunk_r22.rst, runs/trunk_r25.rst and runs/trunk_r26.rst. Holding
-the trunk as FIXED wire after a trunk pass of its own leaves no trunk
-segment below Metal4 in the full flow's detailed route, but two trunk nets
-lost their wire there, so the change is kept as a patch outside the flow. The design review
-table (doc/design_review.rst) gives the state of each review finding, with
-DR-22 and DR-23 on the floorplan change still open.
+- the clock trunk. It is routed first on Metal4 and Metal5 alone, held as
+  special wiring with a blockage 0.21 um around it through the main
+  passes, written back afterwards, and followed by a pass with the trunk
+  as FIXED wire for its via stacks. The route stops on any clock net left
+  open (`make check-clock-open`, two bad cases), and the trunk report
+  measures the spacing too (runs/trunk_r27.rst, runs/route_r28.rst).
+- setup. The two hit-select registers of the check cache, where the worst
+  paths of release 1.0 started, hang on early leaves of their own, so
+  they launch when the read-return registers capture (doc/clock_tree.rst).
+- Liberty arcs for the `axi_` ports against `clk` and a shift model for
+  the scan ports (doc/integration.rst).
+- congestion reports under their own names, and DR-22 and DR-23 with the
+  figures of route_r28 (still open, doc/design_review.rst).
+
+Open: the five slew pins above, in `signoff/pending`. Sizing the repair
+buffer of the slow-corner net is enough there, but the macro pin's driver
+is already an sg13g2_buf_16, so it needs a buffer nearer the pin; the step
+is not in the flow.
 
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
 
+## Release 1.1
+
+Release 1.1 is made from route_r28 with the flow, RTL and constraints of
+commit 6a01c74, and **it is not signed off**, because of the electrical
+check.
+
+| run | release 1.0 (route_r25, 5bd79d6) | release 1.1 (route_r28, 6a01c74) |
+|---|---|---|
+| `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF FAIL, 27 checks pass, electrical fails (signoff_r28) |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | MAKE_SIGNOFF_RESULT |
+| trunk report, final database | 1117 of 2862 fail | 0 of 2653 |
+| setup, sign-off (ns) | +0.046 | +0.201 |
+| hold, sign-off (ns) | +0.040 | +0.048 |
+| electrical | passes | 5 pins over |
+| project checks | pass but the trunk report | all pass with bad cases caught |
+
+route_r28 was built by `make signoff NUM_THREADS=8` in a clean clone at
+10bbe2f whose build folder began empty. Before the trunk report ran, the
+clone was moved to 9f26de8 (the report's handling of antenna diodes), and
+after the first sign-off run failed on routing it was moved to 6a01c74
+(the clean-up pass after the ECO route). Neither move changed the files of
+a stage that had already run, and `make` redid the stages whose inputs had
+changed. The record of runs/signoff.csv is signoff_r28's.
+
 ## Release 1.0
 
-Release 1.0 is made from route_r25, the best routed database of the
-closure work, and **the design is not signed off**: the sign-off command
-passes, but the project's trunk report does not (1,117 of 2,862 trunk
-segments on Metal2 and Metal3, pending with its cause after three
-attempts).
-
-The flow, RTL and constraints of the release are those of commit 5bd79d6.
-route_r25 was built by `make` with `NUM_THREADS=10` in a clean clone whose
-build folder began empty, in three invocations at c0c73aa, 74d6f09 and
-5bd79d6, each redoing only the stages whose inputs had changed (the ECO
-and its route). A second clean clone rebuilt the whole route at 38a3688,
-5bd79d6 and ddad6f7, whose flow files are the same, bit for bit: the
-netlist, the placed, tree, global-route, detailed-route, repair and ECO
-databases and the final DEF have the same MD5 (the GDS differs only in its
-time stamps). On the route_r25 databases:
+Release 1.0 is made from route_r25 with the flow, RTL and constraints of
+commit 5bd79d6, and **it is not signed off**: the sign-off command passes,
+but the project's trunk report fails (1,117 of 2,862 trunk segments on
+Metal2 and Metal3). It stays buildable from that commit.
 
 | run | verdict |
 |---|---|
 | `signoff run signoff/larache_iecc.toml --record` (signoff_r25) | SIGNOFF PASS, 28 checks passing; lock N/A (the clone lies outside the lock's folder), record written |
 | `signoff run signoff/larache_iecc.toml --release` from this repository | SIGNOFF PASS, 30 checks passing, lock and record included |
-| `make signoff NUM_THREADS=10` at ddad6f7, second clean clone | SIGNOFF PASS, 29 checks passing, record compared; make fails on `check-trunk` |
-| project checks | floorplan and scan check, scan shift simulation, four-state reset check, upset check and core-reset write check pass with their bad cases caught; the trunk report fails |
+| `make signoff NUM_THREADS=10` at ddad6f7, second clean clone | SIGNOFF PASS, 29 checks passing, record compared; `check-trunk` fails |
 
-`make signoff NUM_THREADS=10` at ddad6f7 in the second clean clone (its
-route stages already built there by `make` at the same flow files, see
-above) ran every project check and the whole sign-off run. The run ended
-SIGNOFF PASS with 29 checks passing, the record compared (19 of 19 items)
-and lock N/A outside the lock's folder; make exits with status 1 because
-`check-trunk` fails (1117 of 2862). Every other project check passed with
-its bad cases caught.
+In that `make signoff` the recipe ended with status 1 because
+`check-trunk` failed, and make itself exited with status 2. A second
+clean clone rebuilt route_r25 bit for bit through the final DEF
+(runs/signoff_r25.rst).
 
 ## Use
 
@@ -137,8 +148,8 @@ checks run beside the flow; on a clean clone with an empty HOME this took
 10 min 7 s at commit c0c73aa (8 flow threads).
 
 Other targets: `make synth floorplan pdn gplace scan dplace place` for the
-flow stages, `make cts groute droute eco finish route check-trunk pin-table` for the
-later stages, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
+flow stages, `make cts groute droute eco finish route check-trunk check-clock-open pin-table` for the
+later stages, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
 `make model` for the protocol models (outside CI). `REQ_ENTRIES` and
 `NUM_THREADS` are make variables (16 and 8). Build products go under
 `build/`.
