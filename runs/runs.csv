@@ -72,4 +72,5 @@ route_r28,2026-12-24,10bbe2f to 6a01c74,route,0.102,0.00,0.028,0,0,972950.2,5692
 signoff_r28_first,2026-12-24,9f26de8,signoff,,,,,,,,,make signoff on route_r28 before the clean-up pass: project checks all pass with bad cases caught (trunk report 0 failed); sign-off routing failed (19 Metal3 shorts and 104 spacing faults beside trunk via stacks) and electrical failed; stopped in DRC together with a --record run started beside it
 signoff_r28,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,signoff run --record on route_r28's final database: SIGNOFF FAIL with 27 checks passing; electrical fails (4 pins at 0.930 ns on the net of place18068 at the slow corner, u_cword_1 A_MEN 0.396 ns at the fast corner); routing LVS DRC (2486 s) pass; power 83.982 mW; record written to runs/signoff.csv
 views_r28,2026-12-24,615cd08,views,,,,,,,,,make views on a copy of route_r28's final database: LEF 530 pins; netlists 56933 cells; functional Liberty 1586 tables and shift Liberty 1588 tables at each corner with 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners; make check-views caught both bad cases
-eco_fix_r28,2026-12-24,uncommitted,eco,,,,,,,,,a sizing stage for the slew pins left on route_r28's clean-up database: sized place18068 to sg13g2_buf_4 and stopped on place17022 (sg13g2_buf_16 driving u_cword_1 A_MEN) which has no larger size; not in the flow
+eco_fix_r28,2026-12-24,uncommitted,eco,,,,,,,,,a sizing stage for the slew pins left on a copy of route_r28's clean-up database: first try stopped on place17022 (sg13g2_buf_16 driving u_cword_1 A_MEN) which has no larger size; second try sized place18068 to sg13g2_buf_4 and put a buf_8 before A_MEN then stopped in its trunk check on a BTERM opcode in the clk wire; not in the flow
+signoff_r28_make,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,make signoff NUM_THREADS=8 in the route_r28 clone after the clean-up pass: routed timing and every project check redone (trunk report 0 of 2653; clock nets 1229 joined; all bad cases caught); SIGNOFF FAIL with 28 checks passing and the record compared (19 of 19); electrical fails on 5 slew pins; DRC 2443 s

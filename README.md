@@ -19,7 +19,8 @@ east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
 **The design is not signed off.** Release 1.1 (route_r28) passes every
-check of the sign-off command but one: 27 checks pass, and the electrical
+check of the sign-off command but one: 28 checks pass in its `make
+signoff`, and the electrical
 check fails on five pins over their slew limits, four at the slow corner
 on one net and one macro pin at the fast corner (signoff_r28,
 runs/signoff_r28.rst). They stand in `signoff/pending` with their cause.
@@ -100,7 +101,7 @@ check.
 | run | release 1.0 (route_r25, 5bd79d6) | release 1.1 (route_r28, 6a01c74) |
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF FAIL, 27 checks pass, electrical fails (signoff_r28) |
-| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | MAKE_SIGNOFF_RESULT |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | SIGNOFF FAIL, 28 checks pass, record compared (19 of 19), electrical fails; every project check passes with its bad cases caught, so make fails on the sign-off run alone |
 | trunk report, final database | 1117 of 2862 fail | 0 of 2653 |
 | setup, sign-off (ns) | +0.046 | +0.201 |
 | hold, sign-off (ns) | +0.040 | +0.048 |
