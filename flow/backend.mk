@@ -4,6 +4,7 @@ DROUTE_DB = $(OUT_DIR)/9_droute.odb
 ECO_REPAIR_DB = $(OUT_DIR)/9_eco_repair.odb
 ECO_DB = $(OUT_DIR)/9_eco.odb
 ECO_CLEAN_DB = $(OUT_DIR)/9_eco_clean.odb
+ECO_FIX_DB = $(OUT_DIR)/9_eco_fix.odb
 FINAL_DB = $(OUT_DIR)/final.odb
 FINAL_DEF = $(OUT_DIR)/final.def
 FINAL_GDS = $(OUT_DIR)/final.gds
@@ -76,9 +77,20 @@ $(HASH_DIR)/eco_clean.md5: $(ECO_DB) FORCE
 $(ECO_CLEAN_DB): $(HASH_DIR)/eco_clean.md5
 	$(call run,$(OPENROAD) flow/eco_clean.tcl,9_eco_clean)
 
+# Drivers of pins still over a slew or capacitance limit sized up, or
+# buffered where no larger size exists, and their nets routed again. The
+# pins are found in a session of their own, because extraction drops the
+# router's minimum-area patches from the database it reads.
+$(HASH_DIR)/eco_fix.md5: $(ECO_CLEAN_DB) FORCE
+	$(call hash,$(ECO_CLEAN_DB) flow/eco_fix_find.tcl flow/eco_fix.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
+
+$(ECO_FIX_DB): $(HASH_DIR)/eco_fix.md5
+	$(call run,$(OPENROAD) flow/eco_fix_find.tcl,9_eco_fix_find)
+	$(call run,$(OPENROAD) flow/eco_fix.tcl,9_eco_fix)
+
 # The GDS is streamed from the DEF of the final database.
-$(HASH_DIR)/finish.md5: $(ECO_CLEAN_DB) FORCE
-	$(call hash,$(ECO_CLEAN_DB) flow/finish.tcl flow/stream.py flow/common.tcl $(TECH))
+$(HASH_DIR)/finish.md5: $(ECO_FIX_DB) FORCE
+	$(call hash,$(ECO_FIX_DB) flow/finish.tcl flow/stream.py flow/common.tcl $(TECH))
 
 $(FINAL_GDS): $(HASH_DIR)/finish.md5
 	$(call run,$(OPENROAD) flow/finish.tcl,10_final)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out_dir/9_eco_clean.odb
+read_db $out_dir/9_eco_fix.odb
 
 check_placement -verbose -report_file_name $report_dir/10_final_placement.rpt
 check_antennas -report_file $report_dir/10_final_antennas.rpt
