@@ -7,8 +7,8 @@ empty. It is the flow of route_r27 (runs/trunk_r27.rst) with the early
 leaves of the hit-select registers. The machine also ran route_r27 at ten
 threads until 07:26, so run times are those of a shared machine.
 
-The clone was moved forward twice while the build ran, each time before
-the step that the new files feed:
+The clone was moved forward three times while the build ran, each time
+before the step that the new files feed:
 
 - to 9f26de8 after the detailed route, for the trunk report's handling of
   antenna diodes (below). The route stages' input files are the same at
@@ -17,6 +17,10 @@ the step that the new files feed:
   clean-up pass (below). ``make finish`` then ran the new stage and the
   finish, and ``make signoff`` was started again. It redid the routed
   timing and every project check, and ran sign-off on the new database.
+- to fb50cad after that run had failed its electrical check on five slew
+  pins, for the last ECO stage (below) and the empty pending list. ``make
+  finish`` ran the stage and the finish, and ``make signoff`` was started
+  again.
 
 Tree and global route
 ---------------------
@@ -104,6 +108,35 @@ trunk wire comes out changed. It found and cleared the faults:
 The detailed route's own database keeps such faults, because the ECO
 route removes every wire of it. The second sign-off run passed routing.
 
+Slew fix
+--------
+
+The second sign-off run failed its electrical check on five pins: the
+output of repair buffer ``place18068`` (sg13g2_buf_2) and three of its
+loads at up to 0.930 ns against 0.9 ns at the slow corner, and ``A_MEN``
+of ``u_cword_1`` at 0.396 ns against the macro's 0.38 ns at the fast
+corner, driven by ``place17022``, an sg13g2_buf_16, over a long wire. The
+flow's extraction after the ECO route had counted the same pins.
+
+From d3a2e25 a last ECO stage finds such pins in a session of its own
+(``flow/eco_fix_find.tcl``), because extraction drops the router's
+minimum-area patches from the database it reads. ``flow/eco_fix.tcl``
+then sizes each driver up, or puts an sg13g2_buf_8 beside the pin where
+the driver has no larger size, legalises the changed cells with the others
+locked and routes their nets again with the trunk FIXED and its blockages
+in place. A first version extracted in the same session and stopped on
+the reordered wires. The stage:
+
+.. code-block:: text
+
+   eco_fix_find: 5 pins over their limits, 2 drivers
+   eco_fix: place18068 to sg13g2_buf_4
+   eco_fix: buffer eco_fix_buffer_029579 before u_cword_1.u_sram/A_MEN on net17022
+   cells_resized 1, buffers_added 1, nets_rerouted 4
+   violations 74, 5, 4, 0; drc_markers 0, antenna_nets 0
+   fixed_setup_slow_wns_ns 0.102, hold 0.146 slow, 0.023 fast
+   slew_pins_slow 0, slew_pins_typical 0, slew_pins_fast 0
+
 Final database
 --------------
 
@@ -155,7 +188,7 @@ Before and after
      - +0.146, +0.028
    * - slew pins after the ECO route, slow and fast
      - 0, 0
-     - 4, 1
+     - 4, 1 (0, 0 after the slew fix)
    * - markers, detailed route and ECO route
      - 0, 0
      - 0, 0 (123 found by the clean-up pass and cleared)
@@ -167,10 +200,10 @@ Before and after
      - 0.523
    * - cells, routed
      - 56,682
-     - 56,923
+     - 56,924
    * - cell area and utilization
      - 971,274 um2, 54.5%
-     - 972,950 um2, 54.5%
+     - 972,979 um2, 54.5%
 
 The registers that set the new minimum latency (0.918 ns) were not
 examined.
@@ -205,11 +238,14 @@ Run times (``/usr/bin/time`` of each stage, eight threads):
    * - clean-up pass
      -
      - 383 s
+   * - slew fix, finding and fixing
+     -
+     - 72 s and 457 s
 
 Left open
 ---------
 
-Four pins at the slow corner and one macro pin at the fast corner are over
-their slew limits after the ECO route, and sign-off fails its electrical
-check on them (runs/signoff_r28.rst). The flow's own report after the ECO
-route shows the same count, and no stage repairs them.
+The detailed route's database keeps the faults beside the trunk's via
+stacks, which only the pass after the ECO route clears. Where the main pass
+drops the trunk's vias below Metal4 while the trunk is special was not
+traced in the router.

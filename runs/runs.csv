@@ -24,30 +24,30 @@ cts_r12,2026-12-22,15e148c,cts,0.009,0.00,0.056,,,925663.3,54974,,tree and post-
 groute_r12,2026-12-22,2209903,groute,-0.344,-0.58,0.052,0,,933009.8,,,global route of cts_r12 with no reserve on Metal4: no overflow after 12 iterations and no rule dropped; -7.062 ns before repair from nets detouring round u_rbuf_hi through C2
 route_r12,2026-12-22,2209903,final,-1.828,-536.73,0.140,0,0,933009.8,,,detailed route of groute_r12 with no router marker and no antenna left; timing re-read with extracted parasitics through a SPEF (f7e2375); trunk report 688 lower-layer segments
 signoff_r12,2026-12-22,2209903,signoff,-1.670,-361.4,,,2,933350,54708,,whole sign-off run on route_r12: 20 checks pass; mutants gatesim structure routing drc lvs slack electrical and record fail
-groute_r13,2026-12-22,uncommitted,groute,,,,,,,,,rows M1 and M2 one row apart plus soft blockages over the free parts of row M2: overflow kept through 50 extra iterations and the trunk rule dropped on clock_spine (GRT-0273); stopped, and the blockages dropped
+groute_r13,2026-12-22,uncommitted,groute,,,,,,,,,"rows M1 and M2 one row apart plus soft blockages over the free parts of row M2: overflow kept through 50 extra iterations and the trunk rule dropped on clock_spine (GRT-0273); stopped, and the blockages dropped"
 route_r14,2026-12-22,uncommitted,groute,,,,122,,940881,,,rows M1 and M2 one row apart with the extracted wire capacitance in the estimates (cts: setup -0.003 hold 0.050 fast); global route kept 122 overflow after 50 extra iterations (GRT-0116) and dropped the trunk rule on clock_spine; 75 of the congestion report's gcells at the north end of C1
-route_r15,2026-12-23,42f983a,groute,,,,,,,,,as route_r14 with region adjustments of 0.33 on Metal2 and 0.25 on Metal3 over C1 and C2 through rows M1 and M2: the router read the regions as 308% and 638% more Metal2 and Metal3 capacity, not less reserve, and still ran past 50 extra iterations; stopped, regions and the capacitance estimate reverted
-route_r16,2026-12-23,d358a0a,groute,,,,122,,925870,,,kit-rule estimates with rows M1 and M2 one row apart (cts: setup 0.013 slow; hold 0.069 slow and 0.050 fast): global route kept 122 overflow after 50 extra iterations (GRT-0116); 85 congested gcells at x 700-1000 um and y 750-810 um, where the gap between rows M1 and M2 meets C1; route_r12 with abutted rows converged in 12 iterations
+route_r15,2026-12-23,42f983a,groute,,,,,,,,,"as route_r14 with region adjustments of 0.33 on Metal2 and 0.25 on Metal3 over C1 and C2 through rows M1 and M2: the router read the regions as 308% and 638% more Metal2 and Metal3 capacity, not less reserve, and still ran past 50 extra iterations; stopped, regions and the capacitance estimate reverted"
+route_r16,2026-12-23,d358a0a,groute,,,,122,,925870,,,"kit-rule estimates with rows M1 and M2 one row apart (cts: setup 0.013 slow; hold 0.069 slow and 0.050 fast): global route kept 122 overflow after 50 extra iterations (GRT-0116); 85 congested gcells at x 700-1000 um and y 750-810 um, where the gap between rows M1 and M2 meets C1; route_r12 with abutted rows converged in 12 iterations"
 route_r17,2026-12-23,502caf2,groute,,,,,,,,,rows M1 and M2 one row apart with the gap closed to Metal1-Metal4 routing over its two macro spans: global route still past 50 extra iterations; stopped
-route_r18,2026-12-23,1c031a2,final,-1.828,-536.73,0.025,0,0,933347.3,,53,abutted rows and kit-rule estimates at NUM_THREADS=6 (the figures of route_r12 again: global route 0 overflow in 12 iterations and -0.344 ns after repair; detailed route 72 min with one antenna round, no marker); routed by make signoff at 762ffe3 without the ECO
+route_r18,2026-12-23,1c031a2,final,-1.828,-536.73,0.025,0,0,933347.3,,53,"abutted rows and kit-rule estimates at NUM_THREADS=6 (the figures of route_r12 again: global route 0 overflow in 12 iterations and -0.344 ns after repair; detailed route 72 min with one antenna round, no marker); routed by make signoff at 762ffe3 without the ECO"
 signoff_r18,2026-12-23,762ffe3,signoff,-1.670,-361.4,0.025,0,2,933347.3,,53,make signoff at NUM_THREADS=6 on route_r18: SIGNOFF OPEN with 23 checks passing (gatesim and structure now among them); routing lvs drc slack electrical and record open and on the pending list; power 84.669 mW
 eco_r19,2026-12-23,24f93b1,eco,-3.748,-1316.09,0.054,,0,,,,flow/eco.tcl on the detailed route of route_r18 with every signal wire removed after the incremental global route: detailed route 36 min with no DRT-1010 and no marker; setup worse (was -1.828) because the 20 buffers of repair_design were sized as buf_1 with no parasitics for their new nets
-route_r19,2026-12-23,aebe970,groute,,,,1095,,903611.1,54439,,RTL of the second review with the wire capacitance estimate at 0.192 fF/um (cts: setup -0.016 slow after repair; hold 0.092 slow and 0.050 fast): global route kept 1095 overflow after 50 extra iterations and dropped the trunk rule on clock_spine (GRT-0273); 806 of 1037 congested gcells have no capacity, on Metal4 over u_rbuf_hi and in C2, on nets from band A to the free part of row M2 east of u_cpar_0
+route_r19,2026-12-23,aebe970,groute,,,,1095,,903611.1,54439,,"RTL of the second review with the wire capacitance estimate at 0.192 fF/um (cts: setup -0.016 slow after repair; hold 0.092 slow and 0.050 fast): global route kept 1095 overflow after 50 extra iterations and dropped the trunk rule on clock_spine (GRT-0273); 806 of 1037 congested gcells have no capacity, on Metal4 over u_rbuf_hi and in C2, on nets from band A to the free part of row M2 east of u_cpar_0"
 route_r19k,2026-12-23,36b4d39,groute,,,,,,888437.3,53416,,as route_r19 with the kit-rule estimates (the capacitance commit reverted): global route still past 47 extra iterations where route_r18 of the old RTL converged in 12; stopped
-eco_r20,2026-12-23,f597333,eco,-3.616,-970.09,0.052,,0,,,,flow/eco.tcl with global-route estimates for the nets that repair_design created and setup repair by sizing only (estimated -0.024 ns after repair): detailed route clean, extracted setup still worse than before the ECO (-1.828) through a buf_1 of repair_design driving 0.567 pF
+eco_r20,2026-12-23,f597333,eco,-3.616,-970.09,0.052,,0,,,,"flow/eco.tcl with global-route estimates for the nets that repair_design created and setup repair by sizing only (estimated -0.024 ns after repair): detailed route clean, extracted setup still worse than before the ECO (-1.828) through a buf_1 of repair_design driving 0.567 pF"
 route_r21,2026-12-23,761add3,groute,,,,108,,903611.1,54439,,as route_r19 (capacitance estimate 0.192 fF/um) with the Metal2 reserve at 0.5 and Metal3 at 0.4: global route kept 108 overflow after 50 extra iterations
 route_r20,2026-12-23,d233b38,final,-2.035,-567.31,0.018,0,0,934443.2,55797,53.3,RTL of the second review with the kit estimate and the Metal2 reserve at 0.5 and Metal3 at 0.4: global route 0 overflow in 12 iterations and -0.323 ns after repair; detailed route 75 min at 8 threads with 2 antenna rounds and no marker
-route_r22,2026-12-23,b381c90,droute,,,0.047,0,0,,,,as route_r20 with rows M1 and M2 one row apart: global route 0 overflow in 12 iterations (route_r16 with the old reserve kept 122) and -0.636 ns after repair; detailed route 98 min at 6 threads with 3 antenna rounds and no marker; signoff --only routing,lvs found no short and a clean LVS; DRC and timing not run
+route_r22,2026-12-23,b381c90,droute,,,0.047,0,0,,,,"as route_r20 with rows M1 and M2 one row apart: global route 0 overflow in 12 iterations (route_r16 with the old reserve kept 122) and -0.636 ns after repair; detailed route 98 min at 6 threads with 3 antenna rounds and no marker; signoff --only routing,lvs found no short and a clean LVS; DRC and timing not run"
 signoff_r20,2026-12-23,55507a1,signoff,-1.897,-344.2,0.030,0,2,934443.2,55797,53.3,own checks and the whole sign-off run side by side on route_r20 (flow files as d233b38): SIGNOFF OPEN with 23 checks passing; routing lvs drc slack (setup and now recovery -0.519 ns) electrical and record open and on the pending list; power 84.469 mW
 rc_fit_r22,2026-12-23,bf334e3,groute,-1.675,-959.00,,,,,,,estimates fitted to route_r22's extraction: WNS at global route -1.675 ns fitted against -1.684 ns extracted and -0.370 ns with the kit rules
 views_r22,2026-12-23,e2d9079,views,,,,,,,,,make views on copies of final.odb and final.gds of route_r22: every view written and checked; Liberty arcs derated by measuring each arc with and without the grade (1278 tables a corner matched the model within 0.01 ps underated); 106 axi_ ports without an arc
 trunk_r22,2026-12-23,530f1f0 with runs/trunk_r22/flow.patch,droute,,,,0,0,,,,fast test on the clock tree of route_r22: a trunk pass on Metal4 and Metal5 alone routes the 307 trunk nets with 0 report failures and 0 markers; after the main pass 495 failures (1096 with one pass); not in the flow
-route_r23,2026-12-23,bf334e3,groute,-6.184,-550.62,0.031,0,,957130.5,56043,,fitted estimates, no buf_1 in repair, repair margins, on route_r22's floorplan: global route needed all 50 extra iterations and repair's reroute stopped on 3 congested gcells (GRT-0232) at bf334e3 and again at e04ff31; WNS is that of the unrepaired route
+route_r23,2026-12-23,bf334e3,groute,-6.184,-550.62,0.031,0,,957130.5,56043,,"fitted estimates, no buf_1 in repair, repair margins, on route_r22's floorplan: global route needed all 50 extra iterations and repair's reroute stopped on 3 congested gcells (GRT-0232) at bf334e3 and again at e04ff31; WNS is that of the unrepaired route"
 route_r24,2026-12-23,57ad509,groute,-0.515,-5.44,0.051,0,,970393.7,56567,54.4,as route_r23 with bands at equal density and u_cpar_0 flush east: global route 0 overflow in 12 extra iterations (3 min 11 s) and -0.515 ns after repair with the fitted estimate
 eco_r22,2026-12-23,a9a91db,eco,-0.732,-20.34,0.001,,0,938848.6,55768,,make eco on a copy of route_r22 at 4 threads: repair by sizing with the SPEF read by name so that new nets keep their global-route estimate (1553 slew and 7 capacitance pins to 0; estimated -0.623 ns); whole reroute clean in 186 min with 3 antenna rounds and 1 antenna net left; extracted setup -0.732 (was -1.684) with 129 slew pins back after the reroute
 route_r24,2026-12-23,57ad509,final,-0.503,-3.01,0.020,0,0,970861.9,56653,54.5,detailed route 66 min at 10 threads with 2 antenna rounds and no marker; extracted setup -0.503 ns against -0.515 ns estimated; recovery +2.84 ns; trunk report 1122 of 2854 failed
 signoff_r24,2026-12-23,57ad509,signoff,-0.362,,0.038,0,0,970861.9,56653,54.5,plain and release sign-off runs side by side on route_r24: setup -0.362 ns on 9 endpoints open; recovery electrical routing lvs drc pass; record and lock file failed; release gatesim build killed for memory beside the plain run's
-views_r24,2026-12-23,1de0c7c and later,views,,,,,,,,,make views on route_r24's databases: every view written and passed its script's checks (LEF 530 pins, netlists 56663 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed
+views_r24,2026-12-23,1de0c7c and later,views,,,,,,,,,"make views on route_r24's databases: every view written and passed its script's checks (LEF 530 pins, netlists 56663 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed"
 trunk_r25_ref,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,clock-only testbed of trunk_r25 (7_cts.odb of 23 Dec with the clk pin on Metal4): one main pass in 159 s at 4 threads; trunk report 1003 of 2869 failed with 634 lower-layer segments; read again in a session of its own the router finds 75 markers all within single trunk nets
 trunk_r25_a2,2026-12-23,93fbb0d,droute,-,-,-,0,10,-,-,-,main pass then trunk repair on Metal4 and Metal5 with the other nets held by taking their guides away (20 iterations in 948 s): trunk report 0 failed and 0 lower segments; 10 markers left and 73 leaf nets rerouted by iteration 17; not in the flow
 trunk_r25_a2f,2026-12-23,93fbb0d,droute,-,-,-,0,6,-,-,-,as trunk_r25_a2 with the other nets held as FIXED (30 iterations in 1179 s): trunk report 0 failed; 6 markers left between trunk and leaf wires on Metal4 beside trunk pins; leaf wires unchanged; not in the flow
@@ -56,9 +56,9 @@ trunk_r25_a3d,2026-12-23,93fbb0d,droute,-,-,-,0,3,-,-,-,as trunk_r25_a3 stopped 
 trunk_r25_a3f,2026-12-23,93fbb0d,droute,-,-,-,0,0,-,-,-,trunk pass (125 s) then main pass with the trunk wires rewritten as FIXED (132 s): trunk report 0 of 2660 failed with 0 lower segments; no marker; no open net; trunk wires unchanged by the main pass; 0 markers when read again with the trunk FIXED
 trunk_r25_patch,2026-12-23,93fbb0d with runs/trunk_r25/flow.patch,droute,-,-,-,0,0,-,-,-,flow/droute_trunk.tcl and flow/droute.tcl of the patch on the trunk_r25 testbed without fillers: trunk session 272 s with one diode round; main pass with the trunk FIXED and one antenna round 323 s; 0 markers and 0 unrouted; every trunk net passes; 70 failures on the 4 macro leaf nets that got diodes and count as mixed nets
 route_r25,2026-12-23,c0c73aa,droute,-0.503,-3.01,0.015,0,0,970861.9,56682,54.5,make signoff NUM_THREADS=10 in a clean clone: global route 0 overflow in 12 extra iterations (5 min 23 s) and -0.515 ns after repair; detailed route 30 min 28 s with 2 antenna rounds and no marker; the sizing-only ECO stopped at -0.450 ns estimated (8 cells resized) and its reroute was stopped
-route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,the same build with the ECO that moves repair buffers next to weak drivers: -0.503 to +0.088 ns estimated in 3 rounds (44 resized 8 moved); whole reroute 29 min 50 s clean with 2 antenna rounds and 0 antenna nets; extracted -0.094 ns; sign-off slack +0.046 ns setup and +0.040 ns hold; own checks pass except the trunk report (1131 of 3180); the extraction before the database was written dropped the minimum-area patches, so sign-off's routing check failed on 9706 Min Area items
+route_r25,2026-12-23,74d6f09,final,-0.094,-0.34,0.021,0,0,971273.7,56682,54.5,"the same build with the ECO that moves repair buffers next to weak drivers: -0.503 to +0.088 ns estimated in 3 rounds (44 resized 8 moved); whole reroute 29 min 50 s clean with 2 antenna rounds and 0 antenna nets; extracted -0.094 ns; sign-off slack +0.046 ns setup and +0.040 ns hold; own checks pass except the trunk report (1131 of 3180); the extraction before the database was written dropped the minimum-area patches, so sign-off's routing check failed on 9706 Min Area items"
 route_r25,2026-12-23,5bd79d6,final,-0.094,-0.34,0.025,0,0,971273.7,56682,54.5,ECO route redone from the same repair with the database written before extraction: 31 min 29 s at 10 threads with 2 antenna rounds; 97588 minimum-area patches kept; same timing; trunk report 1117 of 2862
-views_r25,2026-12-23,5bd79d6,views,,,,,,,,,make views NUM_THREADS=4 on route_r25's final database: every view written and passed its script's checks (LEF 530 pins, netlists 56692 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed
+views_r25,2026-12-23,5bd79d6,views,,,,,,,,,"make views NUM_THREADS=4 on route_r25's final database: every view written and passed its script's checks (LEF 530 pins, netlists 56692 cells, Liberty 1278 tables derated a corner with 110 of 528 ports without an arc, SDC of both modes at three corners); not committed"
 signoff_r25,2026-12-24,5bd79d6,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --record on route_r25 after the ECO route was redone: SIGNOFF PASS with 28 checks passing (lock N/A outside the lock folder); DRC 2146 s with the kit's extra rules; power 84.018 mW; 17 figures written to runs/signoff.csv; own checks pass except the trunk report (1117 of 2862)
 signoff_r25_release,2026-12-24,1f61d57,signoff,0.046,,0.040,0,0,971274,56682,54.5,signoff run --release from the repository on route_r25's databases with the recorded figures committed: SIGNOFF PASS with 30 checks passing (lock and record included; DRC 635 s)
 trunk_r26,2026-12-24,74449fb,droute,-0.419,-2.52,0.006,0,0,972511.1,56872,54.5,trunk patch of trunk_r25 in make route at 6 threads: trunk pass 198 s clean and main pass with the trunk FIXED 3131 s with 3 antenna rounds and no marker; 2 trunk nets left with no wire so the trunk report on 9_droute.odb gives 2 of 2622 failed (not routed) with 0 lower-layer segments and no mixed net; 2 trunk-to-signal gaps of 0.12 um on Metal5; timing extracted with those 2 clock nets open; cells and area after the ECO repair (+0.044 ns estimated); ECO route trunk pass crashed (signal 11 in dbITerm::setAccessPoint) until a841e71 cleared the old access points; ECO route first pass 27 min with 0 markers then stopped at the time limit in its first antenna round (10 nets); no final database
@@ -70,7 +70,12 @@ route_r27_recheck,2026-12-24,10bbe2f,cts,,,,,,,,,make check-trunk check-clock-op
 cts_r28,2026-12-24,uncommitted,cts,-0.069,-0.07,0.050,,,,,,flow/cts.tcl with the early leaves on a copy of route_r27's 6_dplace.odb at 4 threads: hold_hit[1] clocked at 1.198 ns instead of 1.599 ns; no path from it among the failing ones after the tree
 route_r28,2026-12-24,10bbe2f to 6a01c74,route,0.102,0.00,0.028,0,0,972950.2,56923,54.5,release 1.1 build: make signoff NUM_THREADS=8 in a clean clone; global route -0.154 after repair; detailed route 3530 s 0 markers; ECO +0.184 estimated; ECO route +0.104 with 0 markers; clean-up pass (6a01c74) found and cleared 123 faults beside trunk via stacks; trunk report 0 of 2653; 4 slow and 1 fast slew pins left; runs/route_r28.rst
 signoff_r28_first,2026-12-24,9f26de8,signoff,,,,,,,,,make signoff on route_r28 before the clean-up pass: project checks all pass with bad cases caught (trunk report 0 failed); sign-off routing failed (19 Metal3 shorts and 104 spacing faults beside trunk via stacks) and electrical failed; stopped in DRC together with a --record run started beside it
-signoff_r28,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,signoff run --record on route_r28's final database: SIGNOFF FAIL with 27 checks passing; electrical fails (4 pins at 0.930 ns on the net of place18068 at the slow corner, u_cword_1 A_MEN 0.396 ns at the fast corner); routing LVS DRC (2486 s) pass; power 83.982 mW; record written to runs/signoff.csv
+signoff_r28,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,"signoff run --record on route_r28's final database: SIGNOFF FAIL with 27 checks passing; electrical fails (4 pins at 0.930 ns on the net of place18068 at the slow corner, u_cword_1 A_MEN 0.396 ns at the fast corner); routing LVS DRC (2486 s) pass; power 83.982 mW; record written to runs/signoff.csv"
 views_r28,2026-12-24,615cd08,views,,,,,,,,,make views on a copy of route_r28's final database: LEF 530 pins; netlists 56933 cells; functional Liberty 1586 tables and shift Liberty 1588 tables at each corner with 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners; make check-views caught both bad cases
 eco_fix_r28,2026-12-24,uncommitted,eco,,,,,,,,,a sizing stage for the slew pins left on a copy of route_r28's clean-up database: first try stopped on place17022 (sg13g2_buf_16 driving u_cword_1 A_MEN) which has no larger size; second try sized place18068 to sg13g2_buf_4 and put a buf_8 before A_MEN then stopped in its trunk check on a BTERM opcode in the clk wire; not in the flow
 signoff_r28_make,2026-12-24,6a01c74,signoff,0.201,,0.048,0,0,972950,56923,54.5,make signoff NUM_THREADS=8 in the route_r28 clone after the clean-up pass: routed timing and every project check redone (trunk report 0 of 2653; clock nets 1229 joined; all bad cases caught); SIGNOFF FAIL with 28 checks passing and the record compared (19 of 19); electrical fails on 5 slew pins; DRC 2443 s
+eco_fix_r28b,2026-12-24,uncommitted,eco,,,,,,,,,first version of the last ECO stage on a copy of route_r28's clean-up database: it extracted in the same session before fixing and stopped on the reordered wires that extraction leaves (the router's minimum-area patches dropped from the database it read); led to finding the pins in a session of their own (flow/eco_fix_find.tcl)
+route_r28_fix,2026-12-24,fb50cad,eco,0.102,0.00,0.023,0,0,972979.3,56924,54.5,make finish in the route_r28 clone at fb50cad: eco_fix_find 72 s found 5 pins and 2 drivers; eco_fix 457 s sized place18068 to sg13g2_buf_4 and put buf_8 eco_fix_buffer_029579 before u_cword_1 A_MEN; 4 nets rerouted (violations 74 5 4 0); 0 slew pins at every corner; hold +0.146 slow +0.023 fast in the stage's own extraction
+signoff_r28_fix_record,2026-12-24,fb50cad,signoff,0.201,,0.048,0,0,972979,56924,54.5,signoff run --record on route_r28's final database after the slew fix: SIGNOFF PASS with 28 checks passing (record written not compared); electrical 19 of 19; DRC 2990 s; power 83.982 mW; IR VDD 1.17 mV VSS 0.963 mV; wrote runs/signoff.csv
+signoff_r28_fix_make,2026-12-24,fb50cad,signoff,0.201,,0.048,0,0,972979,56924,54.5,make signoff NUM_THREADS=8 in the route_r28 clone after the slew fix: routed timing +0.102/+0.146 slow +2.466/+0.028 fast; every project check passes with bad cases caught (trunk report 0 of 2653; 1229 clock nets joined); SIGNOFF PASS with 29 checks and the record compared (19 of 19); no make error in the log; exit status not written down
+views_r28_fix,2026-12-24,fb50cad,views,1.772,0.00,0.095,,,,56934,,make views and check-views on a copy of route_r28's final database after the slew fix: functional Liberty 1586 and shift Liberty 1588 tables at each corner with 515 of 528 ports with arcs (13 constant or unread); netlist 56934 cells; SDC of both modes at three corners; both bad cases caught; typical timing func setup +1.772 hold +0.095 (figures in the wns and hold columns are typical)

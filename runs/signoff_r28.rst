@@ -1,18 +1,60 @@
 signoff_r28: sign-off of route_r28
 ==================================
 
-Two sign-off runs judged the final database of route_r28 (the clean-up
-pass of 6a01c74 included), side by side in the clone that built it:
-``signoff run signoff/larache_iecc.toml --record`` with its own output
-folder, and ``make signoff NUM_THREADS=8``, which redid the routed timing
-and every project check before its own sign-off run. The record run
-wrote ``runs/signoff.csv`` before the other compared it. Both clone runs
-read the lock as N/A, since the clone lies outside the lock's folder.
+Four sign-off runs judged the final database of route_r28, each pair side
+by side in the clone that built it: ``signoff run
+signoff/larache_iecc.toml --record`` with its own output folder, and
+``make signoff NUM_THREADS=8``, which redid the routed timing and every
+project check before its own sign-off run. The record run wrote
+``runs/signoff.csv`` before the other compared it. Every clone run read
+the lock as N/A, since the clone lies outside the lock's folder.
 
-Results
--------
+The first pair judged the database of 6a01c74 (the clean-up pass after the
+ECO route) and failed the electrical check on five slew pins. The second
+pair judged the database of fb50cad, in which the last ECO stage had sized
+and buffered those pins (runs/route_r28.rst, "Slew fix"), and passed.
 
-``make signoff``:
+Results at fb50cad
+------------------
+
+``make signoff NUM_THREADS=8``, log ending on its verdict:
+
+.. code-block:: text
+
+   PASS  design size structure placement crossings antenna parasitics
+   PASS  electrical   19 of 19 items passed, 138 s
+   PASS  slack        42 of 42 items passed, 142 s
+   PASS  grid corners equiv bench exceptions clocks constrained sdc macros
+   PASS  coverage routing gatesim rtl mutants power ir lvs
+   PASS  drc          3 of 3 items passed, 2909 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: synth_cells=54857 cell_area_um2=9.7298e+05 wire_length_um=4.1222e+06
+     power_mw=83.982 setup_slack_ns=0.20117 hold_slack_ns=0.048425
+   SIGNOFF PASS larache_iecc: 29 passed; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+No error from make follows the verdict in the log, which holds make's
+error output as well (the first pair's log ends with make's ``Error 1``);
+the exit status itself was not written down. The record run gave SIGNOFF
+PASS with 28 checks passing and the record written, not compared (DRC
+2990 s). Its record differs from the first pair's in the cell area
+(972,979 against 972,950 um2) and in power by less than 0.001 mW; setup
+and hold are the same, since the worst paths do not pass the changed
+nets.
+
+Project checks in the same ``make signoff``: the floorplan and scan check
+(33 passed), the trunk report (0 of 2,653 failed), the open-net check of
+the clock (1,229 nets joined), the scan shift simulation (8 chains, 3,228
+shift cycles), the four-state reset check (19 control outputs known in
+79 samples), the upset check and the core-reset write check pass, and
+every bad case was caught. The static drop is 1.17 mV on ``VDD`` and
+0.963 mV on ``VSS``.
+
+Earlier runs at 6a01c74 and 9f26de8
+-----------------------------------
+
+``make signoff`` at 6a01c74:
 
 .. code-block:: text
 
@@ -46,7 +88,7 @@ The four pins at the slow corner are the output of repair buffer
 ``place18068`` and three of its loads. ``A_MEN`` of ``u_cword_1`` is
 driven by ``place17022``, an sg13g2_buf_16, over a long wire. The flow's
 extraction after the ECO route counted the same pins (4 slow, 1 fast),
-and no stage after it repairs slew.
+and at 6a01c74 no stage after it repaired slew.
 
 Project checks in the same ``make signoff``: the floorplan and scan check
 (33 passed), the trunk report (0 of 2,653 failed), the open-net check of
@@ -72,7 +114,7 @@ Against signoff_r25
      - signoff_r28 (route_r28)
    * - verdict
      - SIGNOFF PASS, 28 checks (29 in make signoff)
-     - SIGNOFF FAIL, 28 checks pass in make signoff
+     - SIGNOFF PASS, 28 checks (29 in make signoff) at fb50cad
    * - setup, slow corner
      - +0.046 ns
      - +0.201 ns
@@ -81,29 +123,28 @@ Against signoff_r25
      - +0.048 ns
    * - electrical
      - passes
-     - 5 pins over
+     - passes at fb50cad (5 pins over at 6a01c74)
    * - routing, LVS, DRC
      - pass (DRC 2146 s)
-     - pass (DRC 2443 s and 2486 s)
+     - pass (DRC 2909 s and 2990 s at fb50cad)
    * - power
      - 84.018 mW
      - 83.982 mW
    * - static drop, VDD and VSS
      - 1.191 mV, 0.988 mV
-     - 1.172 mV, 0.963 mV
+     - 1.17 mV, 0.963 mV
    * - trunk report (project)
      - 1117 of 2862 failed
      - 0 of 2653
    * - cells, cell area
      - 56,682, 971,274 um2
-     - 56,923, 972,950 um2
+     - 56,924, 972,979 um2
 
 Not run
 -------
 
-``signoff run --release`` from the repository was not run on route_r28,
-since the electrical check fails. A sizing stage for the slew pins was
-tried on a copy of the clean-up database (eco_fix_r28 in the run table).
-It sized ``place18068`` up, inserted a buffer before ``A_MEN``, and then
-stopped on a wire format that its trunk check did not read, so it is not
-in the flow and its result was not signed off.
+``signoff run --release`` from the repository had not been run on route_r28
+when this record was written. The sizing stage first tried on a copy of
+the clean-up database (eco_fix_r28 in the run table) stopped on a wire
+format that its trunk check did not read; the stage of d3a2e25 finds the
+pins in a session of its own and is the one in the flow.

@@ -18,30 +18,29 @@ row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
 east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
-**The design is not signed off.** Release 1.1 (route_r28) passes every
-check of the sign-off command but one: 28 checks pass in its `make
-signoff`, and the electrical
-check fails on five pins over their slew limits, four at the slow corner
-on one net and one macro pin at the fast corner (signoff_r28,
-runs/signoff_r28.rst). They stand in `signoff/pending` with their cause.
-Setup, hold, routing, LVS and DRC pass, and the project's trunk report now
-passes on the final database with no clock segment off Metal4 and Metal5
-and no other wire within twice the layer spacing of the trunk. Every
-project check passes with its bad cases caught.
+**Release 1.1 (route_r28) is signed off.** `make signoff NUM_THREADS=8`
+in the clone that built route_r28, at fb50cad, gives SIGNOFF PASS with 29
+checks passing and the record compared (19 of 19), and every project
+check passes with its bad cases caught (signoff_r28,
+runs/signoff_r28.rst). The log ends on the verdict with no error from
+make; the exit status itself was not written down. The trunk report passes on the final
+database with no clock segment off Metal4 and Metal5 and no other shape
+within twice the layer spacing of the trunk. `signoff/pending` is empty.
+Release 1.0 (route_r25) stays as it was, not signed off.
 
 ## Targets and results
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.201 ns (sign-off); +0.102 ns in the flow's extraction | 6a01c74, route_r28, signoff_r28 |
-| reset recovery and removal | >= 0 | passes | 6a01c74, signoff_r28 |
-| hold | >= 0 at every corner | +0.048 ns (sign-off); +0.146 ns slow, +0.095 ns typical, +0.028 ns fast (flow) | 6a01c74, signoff_r28; route_r28 |
+| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.201 ns (sign-off); +0.102 ns in the flow's extraction | fb50cad, route_r28, signoff_r28 |
+| reset recovery and removal | >= 0 | passes | fb50cad, signoff_r28 |
+| hold | >= 0 at every corner | +0.048 ns (sign-off); +0.146 ns slow, +0.095 ns typical, +0.028 ns fast (flow) | fb50cad, signoff_r28; route_r28 |
 | estimate against extraction | within about 0.15 ns on the worst paths | -0.154 ns estimated after global-route repair, -0.191 ns extracted after the detailed route | 10bbe2f, route_r28 |
-| electrical limits | no slew, capacitance or fanout failure | **fails**: 4 pins at 0.930 ns against 0.9 ns (slow), `u_cword_1` A_MEN at 0.396 ns against 0.38 ns (fast) | 6a01c74, signoff_r28 |
-| routing, LVS, DRC | clean | pass | 6a01c74, signoff_r28 |
-| clock trunk | Metal4 and Metal5 at double width and spacing, trunk report 0 failures | 0 of 2,653 segments fail, none below Metal4, closest other shape 0.44 um | 6a01c74, route_r28 |
-| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16, the lowest allowed (54,857 with buffers after synthesis, 56,923 routed) | 1_synth and final of route_r28 |
-| utilization | 52% | 54.5% routed (cells 972,950 um2, macros 742,723 um2) | 6a01c74, route_r28 |
+| electrical limits | no slew, capacitance or fanout failure | passes (five pins over their limits after the ECO route, repaired by the last ECO stage) | fb50cad, signoff_r28 |
+| routing, LVS, DRC | clean | pass | fb50cad, signoff_r28 |
+| clock trunk | Metal4 and Metal5 at double width and spacing, trunk report 0 failures | 0 of 2,653 segments fail, none below Metal4, closest other shape 0.44 um | fb50cad, route_r28 |
+| size | about 31,000 cells | 42,106 cells without buffers at `REQ_ENTRIES` = 16, the lowest allowed (54,857 with buffers after synthesis, 56,924 routed) | 1_synth and final of route_r28 |
+| utilization | 52% | 54.5% routed (cells 972,979 um2, macros 742,723 um2) | fb50cad, route_r28 |
 | outline | die at most 3,225,000 um2, aspect 1.55 to 1.65 | die 2268.96 x 1421.28 um, 3,224,810 um2 (1.60:1); core 2249.76 x 1398.60 um | route_r28; goals pass in signoff_r28 |
 | global routing | no overflow | 0 overflow | 10bbe2f, route_r28 |
 | write throughput | >= 1.0 beat a cycle | 1.000 | signoff_r28 bench `test=workload` |
@@ -51,7 +50,7 @@ project check passes with its bad cases caught.
 | coverage | 90% of lines and branches | 99.61% of lines, 98.79% of branches | signoff_r28 |
 | gate-level simulation | every run from every start | 24 of 24 | signoff_r28 |
 | power | reported | 83.982 mW | signoff_r28 |
-| static IR drop | 3% per rail | VDD 1.172 mV (0.098%), VSS 0.963 mV (0.080%) | signoff_r28 |
+| static IR drop | 3% per rail | VDD 1.17 mV (0.10%), VSS 0.963 mV (0.08%) | signoff_r28 |
 
 ## Closed and open
 
@@ -84,10 +83,14 @@ Closed since release 1.0:
 - congestion reports under their own names, and DR-22 and DR-23 with the
   figures of route_r28 (still open, doc/design_review.rst).
 
-Open: the five slew pins above, in `signoff/pending`. Sizing the repair
-buffer of the slow-corner net is enough there, but the macro pin's driver
-is already an sg13g2_buf_16, so it needs a buffer nearer the pin; the step
-is not in the flow.
+- the electrical limits after the whole reroute of the ECO route: a last
+  ECO stage sizes up the driver of each pin still over a limit, or
+  buffers the pin where no larger size exists, and routes only those nets
+  again (runs/route_r28.rst).
+
+Open: nothing of the specification. DR-22 and DR-23 (band densities and
+typed-in band areas) stay open in the design review table with the
+figures of route_r28, as accepted findings.
 
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
@@ -95,26 +98,29 @@ and then the whole sign-off run.
 ## Release 1.1
 
 Release 1.1 is made from route_r28 with the flow, RTL and constraints of
-commit 6a01c74, and **it is not signed off**, because of the electrical
-check.
+commit fb50cad, and it is signed off.
 
-| run | release 1.0 (route_r25, 5bd79d6) | release 1.1 (route_r28, 6a01c74) |
+| run | release 1.0 (route_r25, 5bd79d6) | release 1.1 (route_r28, fb50cad) |
 |---|---|---|
-| `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF FAIL, 27 checks pass, electrical fails (signoff_r28) |
-| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | SIGNOFF FAIL, 28 checks pass, record compared (19 of 19), electrical fails; every project check passes with its bad cases caught, so make fails on the sign-off run alone |
+| `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF PASS, 28 checks, record written (signoff_r28, second record run) |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | SIGNOFF PASS, 29 checks, record compared (19 of 19); every project check passes with its bad cases caught |
 | trunk report, final database | 1117 of 2862 fail | 0 of 2653 |
 | setup, sign-off (ns) | +0.046 | +0.201 |
 | hold, sign-off (ns) | +0.040 | +0.048 |
-| electrical | passes | 5 pins over |
+| electrical | passes | passes |
 | project checks | pass but the trunk report | all pass with bad cases caught |
 
 route_r28 was built by `make signoff NUM_THREADS=8` in a clean clone at
-10bbe2f whose build folder began empty. Before the trunk report ran, the
-clone was moved to 9f26de8 (the report's handling of antenna diodes), and
-after the first sign-off run failed on routing it was moved to 6a01c74
-(the clean-up pass after the ECO route). Neither move changed the files of
-a stage that had already run, and `make` redid the stages whose inputs had
-changed. The record of runs/signoff.csv is signoff_r28's.
+10bbe2f whose build folder began empty. The clone was moved forward three
+times, each time after a run had shown a fault and before the stage that
+the new files feed: to 9f26de8 (the trunk report's handling of antenna
+diodes), to 6a01c74 (the clean-up pass after the ECO route, after sign-off
+failed on routing) and to fb50cad (the slew fix and the empty pending
+list, after sign-off failed on five slew pins). No move changed the files
+of a stage that had already run, and `make` redid every stage whose
+inputs had changed, then the routed timing, every project check and the
+whole sign-off run. The record of runs/signoff.csv is the record run's on
+the final database.
 
 ## Release 1.0
 
