@@ -140,11 +140,32 @@ Against signoff_r25
      - 56,682, 971,274 um2
      - 56,924, 972,979 um2
 
-Not run
--------
+Release run
+-----------
 
-``signoff run --release`` from the repository had not been run on route_r28
-when this record was written. The sizing stage first tried on a copy of
-the clean-up database (eco_fix_r28 in the run table) stopped on a wire
-format that its trunk check did not read; the stage of d3a2e25 finds the
-pins in a session of its own and is the one in the flow.
+``signoff run signoff/larache_iecc.toml --release --out
+build/larache_iecc/signoff_release`` from the repository at fcd7470 (a
+commit that changes only run records and documents after fb50cad), with
+its build folder on route_r28's final database, read the lock and the
+record as well:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 122 s
+   PASS  slack        42 of 42 items passed, 127 s
+   PASS  drc          3 of 3 items passed, 958 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS larache_iecc: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+
+Every other check passed as in the runs above, and the command exited
+with status 0.
+
+Earlier trial
+-------------
+
+The sizing stage first tried on a copy of the clean-up database
+(eco_fix_r28 in the run table) stopped on a wire format that its trunk
+check did not read; the stage of d3a2e25 finds the pins in a session of
+its own and is the one in the flow.

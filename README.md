@@ -104,6 +104,7 @@ commit fb50cad, and it is signed off.
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF PASS, 28 checks, record written (signoff_r28, second record run) |
 | `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | SIGNOFF PASS, 29 checks, record compared (19 of 19); every project check passes with its bad cases caught |
+| `signoff run --release` from this repository | SIGNOFF PASS, 30 checks, lock and record included | SIGNOFF PASS, 30 checks, lock (2 of 2) and record (19 of 19) included, exit 0, at fcd7470 on route_r28's final database |
 | trunk report, final database | 1117 of 2862 fail | 0 of 2653 |
 | setup, sign-off (ns) | +0.046 | +0.201 |
 | hold, sign-off (ns) | +0.040 | +0.048 |
