@@ -207,6 +207,18 @@ Flow
      - trunk held, detailed route of the whole design from the guides, up
        to three rounds of antenna repair, trunk written back, clock nets
        checked, extraction again for the stage's report
+   * - ``flow/eco_clean.tcl``
+     - ``9_eco_clean.odb``
+     - one more detailed-route pass with the trunk as FIXED wire and its
+       blockages kept, which clears faults beside the trunk's via stacks;
+       stops if any trunk wire comes out changed, clock nets checked
+   * - ``flow/eco_fix_find.tcl``, ``flow/eco_fix.tcl``
+     - ``9_eco_fix.odb``
+     - pins over a slew or capacitance limit found at three corners in a
+       session of their own; then each driver sized up, or a buffer put
+       beside the pin where the driver has no larger size, changed cells
+       legalised, only their nets routed again with the trunk FIXED and
+       its blockages kept, trunk and clock nets checked
    * - ``flow/finish.tcl``, ``flow/stream.py``
      - ``final.odb``, ``final.def``, ``final.gds``
      - placement and antenna checks, DEF and GDS
