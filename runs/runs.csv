@@ -80,3 +80,6 @@ signoff_r28_fix_record,2026-12-24,fb50cad,signoff,0.201,,0.048,0,0,972979,56924,
 signoff_r28_fix_make,2026-12-24,fb50cad,signoff,0.201,,0.048,0,0,972979,56924,54.5,make signoff NUM_THREADS=8 in the route_r28 clone after the slew fix: routed timing +0.102/+0.146 slow +2.466/+0.028 fast; every project check passes with bad cases caught (trunk report 0 of 2653; 1229 clock nets joined); SIGNOFF PASS with 29 checks and the record compared (19 of 19); no make error in the log; exit status not written down
 views_r28_fix,2026-12-24,fb50cad,views,1.772,0.00,0.095,,,,56934,,make views and check-views on a copy of route_r28's final database after the slew fix: functional Liberty 1586 and shift Liberty 1588 tables at each corner with 515 of 528 ports with arcs (13 constant or unread); netlist 56934 cells; SDC of both modes at three corners; both bad cases caught; typical timing func setup +1.772 hold +0.095 (figures in the wns and hold columns are typical)
 signoff_r28_release,2026-12-24,fcd7470,signoff,0.201,,0.048,0,0,972979,56924,54.5,signoff run --release from the repository with its build folder on route_r28's final database after the slew fix: SIGNOFF PASS with 30 checks passing including lock (2 of 2) and record (19 of 19); DRC 958 s; exit 0
+route_r29,2026-12-24,fb50cad,route,0.102,0.00,0.028,0,0,972979.3,56924,54.5,"make signoff NUM_THREADS=8 once in a fresh clone of fb50cad with an empty build folder and an empty HOME, nothing moved while it ran: every stage database, final.odb and final.def byte for byte as route_r28's, final.gds the same but for header dates; stages to GDS 9598 s; detailed route 2870 s, ECO route 2985 s; routed timing +0.102/+0.146 slow, +2.466/+0.028 fast; project checks all pass with bad cases caught (trunk report 0 of 2653)"
+signoff_r29_make,2026-12-24,fb50cad,signoff,0.201,,0.048,0,0,972979,56924,54.5,"the sign-off run inside route_r29's make signoff: SIGNOFF PASS with 29 checks passing and the record compared (19 of 19); DRC 2475 s; make exited 0 at 18:11:35 UTC, 3 h 31 min after its start"
+views_r29,2026-12-24,fb50cad,views,,,,,,,56934,,"make views check-views NUM_THREADS=8 in route_r29's build folder after its make signoff: LEF 530 pins (528 signal); netlist 56934 cells; functional Liberty 1586 tables and shift Liberty 1588 tables at each of three corners with 515 of 528 ports with arcs (13 constant by case analysis or driver or read by no cell); SDC of both modes at three corners; both bad cases caught; make exited 0"

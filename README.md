@@ -18,12 +18,14 @@ row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
 east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
-**Release 1.1 (route_r28) is signed off.** `make signoff NUM_THREADS=8`
-in the clone that built route_r28, at fb50cad, gives SIGNOFF PASS with 29
-checks passing and the record compared (19 of 19), and every project
-check passes with its bad cases caught (signoff_r28,
-runs/signoff_r28.rst). The log ends on the verdict with no error from
-make; the exit status itself was not written down. The trunk report passes on the final
+**Release 1.1 is signed off.** One `make signoff NUM_THREADS=8` from a
+clean checkout of fb50cad, with an empty build folder and an empty home
+folder (route_r29, runs/route_r29.rst), gives SIGNOFF PASS with 29 checks
+passing and the record compared (19 of 19); every project check passes
+with its bad cases caught, and make exits with status 0. It rebuilt the
+databases of route_r28, the release build, byte for byte, and
+`signoff run --release` from this repository on that database passes 30
+checks with the lock included (signoff_r28, runs/signoff_r28.rst). The trunk report passes on the final
 database with no clock segment off Metal4 and Metal5 and no other shape
 within twice the layer spacing of the trunk. `signoff/pending` is empty.
 Release 1.0 (route_r25) stays as it was, not signed off.
@@ -32,7 +34,7 @@ Release 1.0 (route_r25) stays as it was, not signed off.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.201 ns (sign-off); +0.102 ns in the flow's extraction | fb50cad, route_r28, signoff_r28 |
+| core clock, slow corner with the grade | 7.299 ns, setup slack >= 0 | +0.201 ns (sign-off); +0.102 ns in the flow's extraction | fb50cad, route_r28 and route_r29, signoff_r28 |
 | reset recovery and removal | >= 0 | passes | fb50cad, signoff_r28 |
 | hold | >= 0 at every corner | +0.048 ns (sign-off); +0.146 ns slow, +0.095 ns typical, +0.028 ns fast (flow) | fb50cad, signoff_r28; route_r28 |
 | estimate against extraction | within about 0.15 ns on the worst paths | -0.154 ns estimated after global-route repair, -0.191 ns extracted after the detailed route | 10bbe2f, route_r28 |
@@ -103,7 +105,7 @@ commit fb50cad, and it is signed off.
 | run | release 1.0 (route_r25, 5bd79d6) | release 1.1 (route_r28, fb50cad) |
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r25) | SIGNOFF PASS, 28 checks, record written (signoff_r28, second record run) |
-| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | SIGNOFF PASS, 29 checks, record compared (19 of 19); every project check passes with its bad cases caught |
+| `make signoff` | SIGNOFF PASS, 29 checks, record compared; make fails on `check-trunk` (second clean clone, ddad6f7) | from a clean checkout of fb50cad (route_r29): SIGNOFF PASS, 29 checks, record compared (19 of 19); every project check passes with its bad cases caught; make exits 0. In route_r28's own clone: the same verdict |
 | `signoff run --release` from this repository | SIGNOFF PASS, 30 checks, lock and record included | SIGNOFF PASS, 30 checks, lock (2 of 2) and record (19 of 19) included, exit 0, at fcd7470 on route_r28's final database |
 | trunk report, final database | 1117 of 2862 fail | 0 of 2653 |
 | setup, sign-off (ns) | +0.046 | +0.201 |
@@ -122,6 +124,14 @@ of a stage that had already run, and `make` redid every stage whose
 inputs had changed, then the routed timing, every project check and the
 whole sign-off run. The record of runs/signoff.csv is the record run's on
 the final database.
+
+route_r29 then ran `make signoff NUM_THREADS=8` once in a fresh clone of
+fb50cad, with nothing moved while it ran. Every stage database, the final
+database and the DEF came out byte for byte as in route_r28, and the GDS
+differs only in the dates of its headers. Stages to GDS took 2 h 40 min
+and the whole make 3 h 31 min at eight threads on a shared machine.
+`make views check-views` in the same build folder wrote every view
+(views_r29).
 
 ## Release 1.0
 
