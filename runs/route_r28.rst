@@ -1,5 +1,5 @@
 Release build with the trunk in the flow (route_r28)
-===================================================
+====================================================
 
 route_r28 is the build for release 1.1: ``make signoff NUM_THREADS=8`` in
 a clean clone of the repository at 10bbe2f, whose build folder began

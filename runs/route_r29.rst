@@ -1,5 +1,5 @@
 route_r29: release 1.1 rebuilt by one make signoff from a clean checkout
-=======================================================================
+========================================================================
 
 ``make signoff NUM_THREADS=8`` ran once, from 14:40 UTC on 2026-12-24,
 in a fresh clone of commit fb50cad whose build folder began empty, with
