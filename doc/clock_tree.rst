@@ -51,21 +51,18 @@ Structure
      - built by ``clock_tree_synthesis`` below each tap net, above the
        leaf buffers and the bank clock gates
    * - leaf buffer
-     - ``clkbuf_*``, sg13g2_buf_1, _2, _4 or _8
-     - ``clknet_leaf_*``
+     - ``clock_leaf_buffer_<n>``, sg13g2_buf_1, _2, _4 or _8
+     - ``clock_leaf_<n>``
      - up to eight registers within 80 um. Sized so that its registers
-       arrive with those behind the bank clock gates.
+       arrive with those behind the bank clock gates, within the
+       transition bound below.
    * - bank clock gate
-     - ``<unit>.<gate>.u_cell``, sg13g2_slgcp_1
-     - the gate's own clock net
-     - placed with its byte lane of up to eight registers, which it
-       drives directly. It stands in place of a leaf buffer, on the same
-       nets as the leaf buffers.
-   * - early leaf
-     - ``clock_early_buffer_<n>``, sg13g2_buf_8
-     - ``clock_early_<n>``
-     - beside ``u_check_cache.hold_hit[0]`` and ``[1]``, each driven from
-       three levels above the register's own leaf
+     - ``<unit>.<gate>.u_cell`` and copies ``..._clone_<n>``,
+       sg13g2_slgcp_1
+     - the gate's own clock net, ``..._clone_<n>`` for a copy
+     - placed with a group of registers of its byte lane, which it
+       drives directly, at most 25 fF of estimated load. It stands in
+       place of a leaf buffer, on the same nets as the leaf buffers.
    * - clock gate
      - ``u_clock_divider.u_gate.u_cell``, sg13g2_slgcp_1
      - ``reg_clk``
@@ -96,19 +93,23 @@ tree and a register tree and adds a level above the registers.
 
 Below the taps the tree builder clusters registers in groups of at most
 eight within 80 um and uses sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8.
-A buffer distance of 100 um makes it place a buffer at every H-tree
+A buffer distance of 80 um makes it place a buffer at every H-tree
 level. At 300 um it skipped the buffers of short levels and drove 32
-buffers from one, so the clock tree stage stops if any net of the tree
-drives more than eight loads.
+buffers from one; with the gate copies of the capacitance bound (below),
+100 um and 120 um left two and four nets with 16 loads, so the clock tree
+stage stops if any net of the tree drives more than eight loads.
 
-The two hit-select registers of the check cache choose the check word
-for every read-return path, which crosses from band B to the read-return
-registers in band A. Their tap trees clocked them about 0.4 ns after
-those registers capture, and 92 of the failing setup paths of route_r27's
-global route started at ``hold_hit[1]``. Each of them therefore hangs on
-an early leaf of its own, a buffer driven from three levels higher in the
-same tap tree, so that it launches about when the read-return registers
-capture. Their own inputs have more than 3 ns of setup slack.
+Releases 1.0 and 1.1 hung the two hit-select registers of the check cache
+(``u_check_cache.hold_hit``) on early leaves of their own, about 0.4 ns
+ahead of the mean register arrival, because 92 of the failing setup paths
+of route_r27's global route started at ``hold_hit[1]``. Release 1.2 has
+none. With the gates under a capacitance bound of 25 fF, the tree stage was
+built both ways from the same placement (run cts_r31): with the early leaves the worst
+setup slack before repair was -0.891 ns and +0.028 ns after it, without
+them -0.893 ns and +0.018 ns, while the early leaves set the minimum
+register latency (1.299 against 1.481 ns at the slow corner) and so the
+register skew (0.613 against 0.432 ns). The registers are no longer
+named in the flow.
 
 Trunk rule
 ----------
@@ -228,6 +229,24 @@ took the largest clock transition at the tree stage from 1.159 ns to
 by 12 ps only, so the limit stays at 120 um. The copies are proved as
 clock enables by the equivalence check like the gates.
 
+The 120 um clusters still failed sign-off's clock-pin transition, 150 ps
+at the typical corner: route_r30 read 249 ps, 2,909 of 7,155 pins over,
+behind gates with up to eight flip-flops and 55 fF of routed load, and
+behind sg13g2_buf_1 leaves sized to match them. On route_r30, the
+placement estimate of a clock net's capacitance at the tree stage was
+within 3% of extraction at the median, and the routed typical transition
+behind a gate stayed under 128 ps wherever that estimate was under
+25 fF (256 ps at 55 fF). After the 120 um split, the clocks are
+therefore propagated for a moment so that the clock nets get estimates,
+and every gate whose net is estimated over 25 fF is split once more at
+the widest gap of its registers, with a new copy for the second part,
+until none is over; the stage stops if one still is after six rounds.
+The bound was first 25 fF; after legalization and the tree the largest
+gate net was estimated at 26.3 fF, so the bound is 22 fF. From
+route_r30's placement this made 889 more copies, 1,785 gates in all, with
+every gate net at most 24.0 fF and every register clock pin at most
+0.112 ns estimated at the slow corner after the tree (run cts_r31).
+
 The gates carry the kit's ``dont_touch``. Where the database marks a gate
 as well, odb refuses to move its clock pin, so the mark is lifted in the
 first session and not set again: repair must be able to buffer an enable
@@ -241,19 +260,16 @@ while the tree builder puts sg13g2_buf_8 at the leaves, which is 0.15 to
 0.2 ns faster. Leaf buffers are therefore sized after the tree is built.
 Every free leaf buffer gets the size, from sg13g2_buf_1 to sg13g2_buf_8,
 whose registers arrive nearest the mean arrival of the gated registers of
-its clock, among the sizes that keep the transition at its registers
-within 0.35 ns. The buffers that drive leaf buffers and gates are then
+its clock, among the sizes that keep the estimated transition at its
+registers within 0.115 ns at the slow corner. On route_r30 that estimate
+came within 24% of the routed typical transition (median ratio 1.00),
+and sg13g2_buf_1 leaves of eight registers had reached 241 ps; the bound
+leaves 12 leaves of sg13g2_buf_1, against 343 in route_r30. The buffers that drive leaf buffers and gates are then
 sized from sg13g2_buf_2 to sg13g2_buf_8, so that the mean arrival of the
 registers below each comes nearest the mean of its clock, and the leaves
 are sized once more. Each size is timed on all the buffers of a level at
 once, because the estimate of a net is dropped when its driver changes
 master and is made again only for the whole design.
-
-With the leaf level slower, three levels above the leaf of a hit-select
-register is no longer about 0.4 ns early. Each early leaf is therefore
-driven from one, two or three levels up, whichever brings the register's
-clock nearest 0.4 ns ahead of the mean register arrival, on a net with
-fewer than eight loads.
 
 The clock tree stage stops if a gate drives anything but registers, or
 hangs on a net that is not a trunk net. Run cts_r30 gives the figures of
@@ -285,7 +301,7 @@ Flow
    * - ``flow/cts_upper.tcl``
      - ``7_1_func.odb``
      - tree built above the stand-ins, stand-ins replaced, leaf buffers
-       and their drivers sized, early leaves, fanout and gates checked,
+       and their drivers sized, fanout and gates checked,
        trunk rule assigned, constraints read again, setup repair, then
        hold repair at both corners
    * - ``flow/cts_shift.tcl``

@@ -345,7 +345,9 @@ global routing of the new one.
      - arrival figures of ``flow/backend_timing.tcl``; route_r30
      - open: routed route_r30 has a register skew of 0.779 ns slow and
        0.338 ns fast (flow's extraction), against bars of 0.523 and
-       0.234 ns; gated and free mean 1.487 and 1.406 ns slow
+       0.234 ns; gated and free mean 1.487 and 1.406 ns slow. Without
+       the early leaves and with the capacitance bound of R12-1, the tree
+       stage of cts_r31 reads 0.441 and 0.219 ns; not yet routed
    * - RV12-2
      - A gate enable that misses one load condition is proved equal to
        the new RTL and may pass the bench.
@@ -393,8 +395,13 @@ global routing of the new one.
        free leaves sized to arrive with the gates, give clock edges slower
        than sign-off allows.
      - serious
-     - None yet. A leaf buffer behind each gate, with the gate one level
-       higher, or smaller clusters for the gates, are the ways open.
-     - sign-off's ``clocks`` check on route_r30 (so_final_r30)
-     - open: 249 ps at the typical corner against at most 150 ps, 2,909 of
-       7,155 register clock pins over
+     - Smaller clusters for the gates: every gate whose net is estimated
+       over 22 fF at the tree stage is split again with a new copy (1,785
+       gates from 549), and free leaf buffers are sized within 0.115 ns of
+       estimated transition at the slow corner, a bound read against
+       route_r30's routed typical transitions (runs/cts_r31.rst).
+     - sign-off's ``clocks`` check on route_r30 (so_final_r30); tree-stage
+       estimate of cts_r31; the routed build
+     - open: route_r30 read 249 ps at the typical corner against at most
+       150 ps, 2,909 of 7,155 register clock pins over. cts_r31 estimates
+       at most 0.112 ns at the slow corner; not yet routed

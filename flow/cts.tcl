@@ -119,7 +119,7 @@ proc cluster_span {items} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc split_cluster {items limit} {
+proc split_cluster {items limit {once 0}} {
   if {[llength $items] < 2 || [cluster_span $items] <= $limit} {
     return [list $items]
   }
@@ -136,6 +136,9 @@ proc split_cluster {items limit} {
       set cut $index
     }
   }
+  if {$once} {
+    return [list [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]]
+  }
   return [concat [split_cluster [lrange $ordered 0 [expr {$cut - 1}]] $limit] \
     [split_cluster [lrange $ordered $cut end] $limit]]
 }
@@ -151,7 +154,40 @@ proc centre_gate {inst items} {
 
 set clones 0
 set cloned_gates 0
+proc clone_gate {inst original items} {
+  global block clones touched_gates next_copy
+  set copy [incr next_copy($original)]
+  set clone [odb::dbInst_create $block [$inst getMaster] [$original getName]_clone_$copy]
+  set net [odb::dbNet_create $block [[[$original findITerm GCLK] getNet] getName]_clone_$copy]
+  $net setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $net
+  foreach item $items {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  centre_gate $clone $items
+  lappend touched_gates $clone
+  incr clones
+  return $clone
+}
+
+proc gate_items {inst} {
+  set items {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend items [list $iterm $x $y]
+  }
+  return $items
+}
+
 foreach inst $leaf_gates {
+  set origin($inst) $inst
+  set next_copy($inst) 0
   set output [[$inst findITerm GCLK] getNet]
   set items {}
   foreach iterm [$output getITerms] {
@@ -163,25 +199,62 @@ foreach inst $leaf_gates {
   centre_gate $inst [lindex $clusters 0]
   if {[llength $clusters] < 2} continue
   incr cloned_gates
-  set copy 0
   foreach cluster [lrange $clusters 1 end] {
-    incr copy
-    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$copy]
-    set net [odb::dbNet_create $block [$output getName]_clone_$copy]
-    $net setSigType CLOCK
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$clone findITerm GCLK] connect $net
-    foreach item $cluster {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    centre_gate $clone $cluster
-    lappend touched_gates $clone
-    incr clones
+    set clone [clone_gate $inst $inst $cluster]
+    set origin($clone) $inst
   }
+}
+
+# The gate cell has one drive strength, and sign-off holds every register
+# clock pin to 150 ps at the typical corner. On route_r30's routed nets the
+# typical transition behind a gate stayed under 128 ps wherever the
+# placement estimate of the net's capacitance (slow corner) was under 25 fF,
+# and reached 256 ps at 55 fF, with the estimate within 3% of extraction at
+# the median. Legalization and the tree added up to 1.4 fF to a 25 fF
+# estimate (run cts_r31), so a gate whose estimated load is over 22 fF is
+# split again at the widest gap of its registers until none is.
+set gate_cap_limit 22e-15
+proc net_capacitance {net} {
+  return [[sta::find_net [$net getName]] capacitance [sta::cmd_scene] max]
+}
+# Clock nets get no estimate while their clock is ideal, so the clocks are
+# propagated for this step only.
+set_propagated_clock [all_clocks]
+set cap_splits 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set heavy {}
+  foreach inst [array names origin] {
+    set items [gate_items $inst]
+    if {[llength $items] > 1 && [net_capacitance [[$inst findITerm GCLK] getNet]] > $gate_cap_limit} {
+      lappend heavy $inst
+    }
+  }
+  if {![llength $heavy]} break
+  foreach inst $heavy {
+    set items [gate_items $inst]
+    set halves [split_cluster $items 0 1]
+    centre_gate $inst [lindex $halves 0]
+    set clone [clone_gate $inst $origin($inst) [lindex $halves 1]]
+    set origin($clone) $origin($inst)
+    incr cap_splits
+  }
+}
+estimate_parasitics -placement
+set heavy 0
+set largest 0.0
+foreach inst [array names origin] {
+  set capacitance [net_capacitance [[$inst findITerm GCLK] getNet]]
+  set largest [expr {max($largest, $capacitance)}]
+  if {$capacitance > $gate_cap_limit} {
+    incr heavy
+  }
+}
+unset_propagated_clock [all_clocks]
+write_figure $summary gate_capacitance_splits $cap_splits
+write_figure $summary gate_capacitance_max_ff [format %.1f [expr {$largest * 1e15}]]
+if {$heavy} {
+  error "cts: $heavy gates still drive over [expr {$gate_cap_limit * 1e15}] fF after six rounds"
 }
 write_figure $summary cloned_gates $cloned_gates
 write_figure $summary gate_clones $clones

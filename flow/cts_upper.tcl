@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 if {![llength $proxies]} {
   error "cts: no leaf stand-ins in $out_dir/7_0_leaves.odb"
 }
+# At a buffer distance of 100 or 120 um the tree builder skipped the buffers
+# of short levels above the 2,142 stand-ins and drove 16 loads from one net.
 clock_tree_synthesis -clk_nets $rebuilt -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers 80 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 set leaf_gates [leaf_gates]
 set leaves {}
@@ -66,7 +68,10 @@ estimate_parasitics -placement
 # sg13g2_buf_8 at the leaves, which is 0.15 to 0.2 ns faster. Each free leaf
 # buffer gets the size whose registers arrive nearest the mean arrival of the
 # gated registers of its clock, among the sizes that keep the transition at
-# its registers within 0.35 ns.
+# its registers within 0.115 ns. That bound is on the placement estimate at
+# the slow corner, which on route_r30 came within 24% of the routed
+# transition at the typical corner (median 1.00), against sign-off's 150 ps
+# there; sg13g2_buf_1 leaves with 8 registers reached 241 ps.
 # The estimate of a net is dropped when its driver changes master and is
 # made again only for the whole design, so each size is timed on all free
 # leaves at once, as the delay from the leaf's input to its latest register.
@@ -98,7 +103,8 @@ proc gated_mean {gates} {
 }
 
 set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set leaf_slew_limit 0.35
+set leaf_slew_limit 0.115
+set parent_slew_limit 0.35
 foreach item $leaves {
   set built([lindex $item 0]) [[[lindex $item 0] getMaster] getName]
 }
@@ -215,7 +221,7 @@ dict for {inst domain} $parents {
   foreach size $parent_sizes {
     lassign $parent_delay($inst,$size) delay slew
     set miss [expr {abs($start + $delay - $parent_target($domain))}]
-    if {$slew <= $leaf_slew_limit && ([lindex $best 1] eq "" || $miss < [lindex $best 1])} {
+    if {$slew <= $parent_slew_limit && ([lindex $best 1] eq "" || $miss < [lindex $best 1])} {
       set best [list $size $miss]
     }
   }
@@ -234,86 +240,10 @@ foreach item $leaves {
   dict incr sizes [[[lindex $item 0] getMaster] getName]
 }
 write_figure $summary free_leaf_sizes [lsort -stride 2 $sizes]
-# early leaves for the hit selects
-# The hit-select registers of the check cache choose the check word on
-# every read-return path, and 92 of the worst setup paths of route_r27's
-# global route start at hold_hit[1] (-0.49 ns). Their tap in band B clocks
-# them about 0.4 ns after the read-return registers in band A capture. Each
-# gets a leaf buffer of its own, driven from one to three levels above its
-# leaf, whichever brings its clock nearest 0.4 ns ahead of the mean register
-# arrival, so that it launches about when those registers capture. Three
-# levels up, as in release 1.1, gave 0.57 ns once the gates and the sized
-# leaves had made the leaf level slower. Their inputs have over 3 ns of
-# setup slack to give.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    incr loads [expr {![$iterm isOutputSignal]}]
-  }
-  return $loads
-}
-
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set early_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 0.4}]
-write_figure $summary early_target_ns [format %.3f $early_target]
-
-set early 0
-foreach inst [$block getInsts] {
-  if {![string match {u_check_cache.hold_hit*} [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  set candidates {}
-  for {set level 1} {$level <= 3} {incr level} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [string match clock_tap_* [$driver getName]]} break
-    set net [[$driver findITerm A] getNet]
-    if {[net_loads $net] < 8} {
-      lappend candidates [list $level $net]
-    }
-  }
-  if {![llength $candidates]} {
-    error "cts: no net with a free load above [$inst getName]"
-  }
-  set leaf [clock_net clock_early_$early]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_early_buffer_$early]
-  set box [$inst getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm X] connect $leaf
-  $clock_pin disconnect
-  $clock_pin connect $leaf
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate level net
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([get_property [pin_of $clock_pin] arrival_max_rise] - $early_target)}]
-    if {$best eq "" || $miss < [lindex $best 2]} {
-      set best [list $level $net $miss]
-    }
-    [$buffer findITerm A] disconnect
-  }
-  lassign $best level net
-  [$buffer findITerm A] connect $net
-  write_figure $summary "early_[$inst getName]" "[$net getName], $level levels up"
-  incr early
-}
-if {$early != 2} {
-  error "cts: $early hit-select registers found, two expected"
-}
+# Releases 1.0 and 1.1 hung the two hit-select registers on early leaves.
+# With the gates under their capacitance bound the tree stage's setup slack
+# was the same with and without them, and they set the minimum register
+# latency, so release 1.2 has none (run cts_r31).
 global_connect
 detailed_placement
 
