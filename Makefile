@@ -210,6 +210,14 @@ picture: $(DPLACE_DB)
 	CHECKPOINT=$(DPLACE_DB) DEF=$(OUT_DIR)/6_dplace.def $(OPENROAD) flow/write_def.tcl > $(LOG_DIR)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(OUT_DIR)/6_dplace.def doc/layout_placed.png
 
+# the clock tree's cells of the routed design: trunk and leaf buffers and
+# the bank clock gates (doc/clock_tree.rst)
+.PHONY: clock-picture
+clock-picture: $(FINAL_GDS)
+	CHECKPOINT=$(FINAL_DB) PLACES=$(REPORT_DIR)/clock_places.tsv $(OPENROAD) flow/clock_places.tcl > $(LOG_DIR)/clock_places.log 2>&1
+	@grep '^clock_places:' $(LOG_DIR)/clock_places.log
+	$(PYTHON_EXE) flow/clock_picture.py $(REPORT_DIR)/clock_places.tsv doc/clock_gates.png
+
 # and of the routed design
 .PHONY: picture-routed
 picture-routed: $(FINAL_GDS)
