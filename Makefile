@@ -168,6 +168,19 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT_DIR)/signoff || status=1; \
 	exit $$status
 
+# The ten worst hold paths of the functional mode at the fast corner, read
+# from the sign-off run's timing table (slack, endpoint, startpoint). It
+# fails when the table is missing or holds no hold slack.
+HOLD_SIGNOFF_DIR ?= $(OUT_DIR)/signoff
+HOLD_TABLE = $(HOLD_SIGNOFF_DIR)/timing/func/fast_1p32V_m40C/sta.tsv
+.PHONY: worst-hold
+worst-hold:
+	@test -s $(HOLD_TABLE) || { echo "worst-hold: no timing table $(HOLD_TABLE)"; exit 1; }
+	@awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$3 == "hold" {print $$5 "\t" $$6 "\t" $$7}' $(HOLD_TABLE) | \
+	  sort -g | head -10 > $(REPORT_DIR)/worst_hold_fast.tsv
+	@test -s $(REPORT_DIR)/worst_hold_fast.tsv || { echo "worst-hold: no hold slack in $(HOLD_TABLE)"; exit 1; }
+	@cat $(REPORT_DIR)/worst_hold_fast.tsv
+
 # Proof against release 1.1: the final netlist of this build against the
 # synthesized netlist of fb50cad, which make builds here from that commit's
 # files. Nothing may be left unproved in points.txt.
