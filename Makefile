@@ -168,6 +168,18 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(OUT_DIR)/signoff || status=1; \
 	exit $$status
 
+# The registers at both ends of the register skew, slow and fast corners,
+# one session each, on the routed database and the routed timing's
+# extraction.
+.PHONY: arrival-ends
+arrival-ends: $(ROUTED_TIMING)
+	@for role in slow fast; do \
+	  CHECKPOINT=$(FINAL_DB) ROLE=$$role ARRIVALS=$(REPORT_DIR)/arrival_ends_$$role.tsv \
+	    $(OPENROAD) flow/arrival_ends.tcl > $(LOG_DIR)/arrival_ends_$$role.log 2>&1 || \
+	    { tail -3 $(LOG_DIR)/arrival_ends_$$role.log; exit 1; }; \
+	  cat $(REPORT_DIR)/arrival_ends_$$role.tsv; \
+	done
+
 # The ten worst hold paths of the functional mode at the fast corner, read
 # from the sign-off run's timing table (slack, endpoint, startpoint). It
 # fails when the table is missing or holds no hold slack.
