@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/backend_common.tcl
 source flow/eco_common.tcl
 source flow/trunk.tcl
+source flow/pin_names.tcl
 
 read_db $out_dir/9_eco_clean.odb
 read_corner_libs
@@ -77,9 +78,9 @@ dict for {name loads} $drivers {
     }
   }
   foreach pin [lsort -unique $loads] {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [escaped_pin $pin]] \
       -buffer_name eco_fix_buffer_$buffered -net_name eco_fix_net_$buffered
-    set load [$block findITerm $pin]
+    set load [pin_iterm $pin]
     set buffer ""
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/backend_common.tcl
 source flow/eco_common.tcl
 source flow/trunk.tcl
+source flow/pin_names.tcl
 
 read_db $out_dir/9_eco_clean.odb
 read_corner_libs
@@ -31,7 +32,7 @@ foreach scene $corner_roles {
   foreach check {-max_slew -max_capacitance} {
     foreach pin [violating_pins $check $scene] {
       incr pins
-      set iterm [$block findITerm $pin]
+      set iterm [pin_iterm $pin]
       if {$iterm eq "NULL"} {
         error "eco_fix: $pin over its limit at $scene is not a cell pin"
       }
