@@ -78,9 +78,12 @@ dict for {name loads} $drivers {
     }
   }
   foreach pin [lsort -unique $loads] {
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [escaped_pin $pin]] \
-      -buffer_name eco_fix_buffer_$buffered -net_name eco_fix_net_$buffered
     set load [pin_iterm $pin]
+    if {$load eq "NULL"} {
+      error "eco_fix: $pin is not a cell pin"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [sta_pin $load] \
+      -buffer_name eco_fix_buffer_$buffered -net_name eco_fix_net_$buffered
     set buffer ""
     foreach iterm [[$load getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
