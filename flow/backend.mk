@@ -59,7 +59,7 @@ $(DROUTE_DB): $(HASH_DIR)/droute.md5
 # route. The repaired database is kept, so that the route can run again on
 # its own.
 $(HASH_DIR)/eco.md5: $(DROUTE_DB) FORCE
-	$(call hash,$(DROUTE_DB) flow/eco.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
+	$(call hash,$(DROUTE_DB) flow/eco.tcl flow/eco_common.tcl flow/pin_names.tcl $(BACKEND_INPUTS))
 
 $(ECO_REPAIR_DB): $(HASH_DIR)/eco.md5
 	$(call run,$(OPENROAD) flow/eco.tcl,9_eco)

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/backend_common.tcl
 source flow/eco_common.tcl
+source flow/pin_names.tcl
 
 read_db $out_dir/9_droute.odb
 read_corner_libs
@@ -130,12 +131,14 @@ proc violating_nets {} {
   foreach scene $::corner_roles {
     foreach check {-max_slew -max_capacitance} {
       foreach pin [violating_pins $check $scene] {
-        set iterm [$block findITerm $pin]
+        set iterm [pin_iterm $pin]
         if {$iterm ne "NULL"} {
           set net [$iterm getNet]
         } else {
           set bterm [$block findBTerm $pin]
-          if {$bterm eq "NULL"} continue
+          if {$bterm eq "NULL"} {
+            error "eco: $pin over its limit at $scene is neither a cell pin nor a port"
+          }
           set net [$bterm getNet]
         }
         if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
