@@ -381,6 +381,75 @@ with delay cells.
 Latency and skew
 ----------------
 
+Release 1.2's tree, as built in route_r31 (flow of 8c8af81, every stage
+up to the route's slew fix run at 2b45852; runs/route_r31.rst), on its
+final database with the flow's extraction, one corner a session
+(``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on
+``core_clk``, 4,169 of them behind bank clock gates, 75 on ``reg_clk``
+(56 gated) and 16 macro clock pins, with 3,199 clock nets, 859 of them
+trunk nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - slow
+     - fast
+   * - ``core_clk`` registers, latency (ns)
+     - 1.360 to 1.754
+     - 0.591 to 0.803
+   * - ``core_clk`` registers, mean latency (ns)
+     - 1.486
+     - 0.662
+   * - gated / free registers, mean latency (ns)
+     - 1.500 / 1.467
+     - 0.666 / 0.656
+   * - register skew (ns)
+     - 0.394
+     - 0.212
+   * - macro clock pins, latency (ns)
+     - 0.818 to 1.129
+     - 0.386 to 0.512
+   * - port registers (163), largest offset from the mean (ns)
+     - 0.097
+     - 0.061
+   * - ``reg_clk`` registers, latency (ns)
+     - 1.069 to 1.179
+     - 0.451 to 0.496
+   * - ``reg_clk`` port registers (9), largest offset (ns)
+     - 0.040
+     - 0.018
+   * - largest clock transition (ns)
+     - 0.189
+     - 0.123
+   * - gating check on the register clock gate's GATE, setup / hold
+       slack (ns)
+     - 1.823 / 1.143
+     - 2.702 / 0.510
+
+The register skew is within release 1.1's 0.523 ns and 0.234 ns. ``make
+arrival-ends`` names the registers at both ends: at both corners the
+earliest ``core_clk`` register is ``miss_set[0]``, behind a copy of the
+gate of ``u_check_cache.g_engine_lane[3]``, and the latest are
+``sch_wd_data[0]`` to ``[5]`` behind the gate of
+``u_scheduler_port.g_sch_wd_data_lane[0]``. Both ends are gated
+registers, so the skew is that of the gates and the tree (gate loads from
+a few fF to 22 fF, and tap trees of unequal depth), not that of a named
+register as with the early leaves of release 1.1.
+
+.. image:: clock_gates.png
+
+The picture (``make clock-picture``, ``flow/clock_places.tcl`` and
+``flow/clock_picture.py`` on route_r31's final database) shows where the
+1,785 bank clock gates (red), 555 leaf buffers (green) and 857 trunk
+buffers (blue) sit, each drawn as an 8 um square, with the macros in
+grey. North is at the top: band B, between rows N and M2, holds most of
+the gates; band A, between rows M1 and S, holds fewer cells, a larger
+share of its clock cells being free leaves; a row of gates sits in the
+pin strip along the south edge, and the trunk buffers of the spine run
+up the channel between the macros of rows M1 and S.
+
 The figures below are from route_r28 (commit 6a01c74), on its final
 database with extracted parasitics, one corner a session (``make route``,
 ``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on

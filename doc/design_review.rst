@@ -319,8 +319,9 @@ global routing of the new one.
        in route_r28. The computed heights give band A one more row than
        release 1.1, but the multiplexers that the gates remove were mostly
        band A logic. Global route has no overflow, so the heights were not
-       changed.
-     - route_r30 placement and global route
+       changed. route_r31's placement is byte for byte route_r30's, so
+       the figures stand for it too.
+     - route_r30 placement and global route; route_r31
      - open
    * - R11-4
      - Hold at the fast corner was +0.028 ns in the flow and +0.048 ns in
@@ -347,7 +348,10 @@ global routing of the new one.
        0.338 ns fast (flow's extraction), against bars of 0.523 and
        0.234 ns; gated and free mean 1.487 and 1.406 ns slow. Without
        the early leaves and with the capacitance bound of R12-1, the tree
-       stage of cts_r31 reads 0.441 and 0.219 ns; not yet routed
+       stage of cts_r31 reads 0.441 and 0.219 ns, and routed route_r31
+       0.394 and 0.212 ns (flow's extraction), within the bars; both ends
+       are gated registers (``make arrival-ends``). Met on route_r31, not
+       yet on a release build
    * - RV12-2
      - A gate enable that misses one load condition is proved equal to
        the new RTL and may pass the bench.
@@ -400,8 +404,28 @@ global routing of the new one.
        gates from 549), and free leaf buffers are sized within 0.115 ns of
        estimated transition at the slow corner, a bound read against
        route_r30's routed typical transitions (runs/cts_r31.rst).
-     - sign-off's ``clocks`` check on route_r30 (so_final_r30); tree-stage
-       estimate of cts_r31; the routed build
-     - open: route_r30 read 249 ps at the typical corner against at most
-       150 ps, 2,909 of 7,155 register clock pins over. cts_r31 estimates
-       at most 0.112 ns at the slow corner; not yet routed
+     - sign-off's ``clocks`` check on route_r30 (so_final_r30) and on
+       route_r31 (signoff_r31); tree-stage estimate of cts_r31
+     - passes on route_r31 (clocks 13 of 13 in signoff_r31), where
+       route_r30 read 249 ps at the typical corner against at most
+       150 ps, 2,909 of 7,155 register clock pins over. The extra gates
+       and trunk nets raise the clock tree's power from 15.387 to
+       25.534 mW at the workload
+   * - R12-2
+     - The ECO stage and the slew-fix stage look up the pins that timing
+       reports over a limit by name in odb. Flat instance names with
+       brackets (the bank clock gates, ``g_slot[18].g_lane[3]``) are kept
+       escaped there, and a macro's bus pin is not a name with brackets:
+       the ECO skipped such pins without a word, and the slew fix stopped.
+     - serious
+     - ``flow/pin_names.tcl``: the reported name is tried as it is and
+       then with its instance's brackets escaped, and the STA pin of an
+       odb pin is found by port name among its instance's pins. Both
+       stages stop on a pin that is neither a cell pin nor a port.
+     - route_r31's slew-fix stage (stopped at 2b45852 and b79dc98,
+       passed at 8c8af81); ``flow/eco.tcl`` on a copy of route_r31's
+       main-pass database
+     - fixed: the slew fix repaired 3 drivers on route_r31 and left no
+       pin over a limit; the ECO with the lookup sized 9 drivers and left
+       1 slow-corner slew pin where route_r31's ECO, without it, sized 8
+       and left 5. The ECO fix (7dbdadf) came after route_r31's ECO ran
