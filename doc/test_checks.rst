@@ -489,7 +489,9 @@ Limits
   ``u_scheduler_port.wbuf_access`` never reset, which is new and not
   answered: the testbench is locked for release 1.2, so no test was
   added, and the mutant stays a listed miss. Mutant 13 is set aside by
-  the check.
+  the check. Sign-off's record run on route_r31 (signoff_r31) drew the
+  same mutants with the same verdicts: 26 of 30 and 20 of 20, survivors
+  3, 6, 16 and 23.
 
 Results
 -------

@@ -116,3 +116,6 @@ route_r30_groute,2026-12-24,e885f26,groute,-0.000,-0.00,0.051,0,,894720.6,46402,
 route_r30_droute,2026-12-24,e885f26,droute,,,,,0,,,,"make route NUM_THREADS=8 from the global route: trunk pass 218 s; main pass 2,717 s with 489 trunk nets and 6,025 patches held, 0 markers, 0 unrouted, 1 antenna net; make check-droute-routing passes 6 of 6; sign-off power on this database 55.291 mW at the workload and 33.170 mW idle"
 route_r30_route,2026-12-24,e885f26,route,0.117,0.00,0.018,0,0,897231.7,46855,52.1,"make route continued from the main pass: ECO resized 7 cells; ECO route 2,897 s with 0 markers and no antenna net; clean-up pass found 0 markers and changed 0 wires; slew fix resized 2 drivers; routed skew 0.779 slow and 0.338 fast (flow's extraction); largest clock transition 0.414 ns slow"
 so_final_r30,2026-12-24,e885f26,signoff,0.248,,0.032,,,897231.7,46855,,"signoff run --only slack clocks electrical corners parasitics power routing antenna size goals placement equiv on route_r30's final database: slack electrical routing antenna pass; clocks fails (clock-pin slew 249 ps at typical against 150, 2,909 pins); goals fail only for the bench figures left out; power 55.301 mW; make equiv-release-1.1 passes with nothing unproved"
+cts_r31,2026-12-25,2b45852,cts,0.028,0.00,0.050,,,,,,"tree stage alone on route_r30's placement: gates split to at most 22 fF estimated (1,785 gates and copies), free leaves within 0.115 ns, no early leaves, buffer distance 80 um; skew 0.441/0.219 ns at the tree stage; 25 fF and early-leaf variants in runs/cts_r31.rst"
+route_r31_groute,2026-12-25,2b45852,groute,-0.006,-0.01,0.050,0,,934557.5,47729,,"make signoff NUM_THREADS=8 in a clean clone of 2b45852 with an empty build and home folder; 859 trunk / 2,340 leaf clock nets; no trunk rule dropped"
+route_r31_route,2026-12-25,8c8af81,route,0.140,0.00,0.034,0,0,937132.2,48184,53.4,"main pass 2,175 s, 0 markers, routing check 6 of 6; slew-fix stage stopped twice on pin names with brackets, clone moved to b79dc98 and 8c8af81 before it ran again (stages before it ran once at 2b45852); routed skew 0.394 slow and 0.212 fast (flow's extraction); largest clock transition 0.189 ns slow"
