@@ -18,18 +18,6 @@ row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
 east), the read-return buffer in row M1 one row below it, band A, and the
 write buffer in row S at the bottom.
 
-**Release 1.1 is signed off.** One `make signoff NUM_THREADS=8` from a
-clean checkout of fb50cad, with an empty build folder and an empty home
-folder (route_r29, runs/route_r29.rst), gives SIGNOFF PASS with 29 checks
-passing and the record compared (19 of 19); every project check passes
-with its bad cases caught, and make exits with status 0. It rebuilt the
-databases of route_r28, the release build, byte for byte, and
-`signoff run --release` from this repository on that database passes 30
-checks with the lock included (signoff_r28, runs/signoff_r28.rst). The trunk report passes on the final
-database with no clock segment off Metal4 and Metal5 and no other shape
-within twice the layer spacing of the trunk. `signoff/pending` is empty.
-Release 1.0 (route_r25) stays as it was, not signed off.
-
 **Release 1.2 is in progress and not signed off.** Release 1.1's power
 report (power_r28, runs/power_r28.rst) found 65.24 of its 83.98 mW drawn
 with no traffic at all, 42.08 mW of it in the clock pins of flip-flops
@@ -40,31 +28,53 @@ flip-flops) are clocked through 549 integrated clock gates, one for each
 byte lane, and the multiplexers are gone (doc/microarchitecture.rst, Clock
 gating). The aim is dynamic power, at most 75.6 mW at the sign-off
 workload, 10% below release 1.1. Leakage is reported, not targeted. The
-estimate from release 1.1's figures is 55 to 60 mW. The tree, the flow
-and the checks have followed (gates at the leaf level of the clock tree,
-band heights computed from synthesis, the trunk's via stacks held through
-the main route pass, the scan shift through gates). The first layout of
-the gated RTL (route_r30, runs/route_r30.rst) was routed to GDS and judged
-by part of the sign-off checks. Its power is 55.301 mW, but its clock
-tree fails sign-off's clock-pin slew and misses the skew of release 1.1,
-so release 1.2 is not made. The state of each release 1.2 target is in the table
-below; release 1.1 still builds from fb50cad and keeps its sections.
+tree, the flow and the checks have followed (gates at the leaf level of
+the clock tree, band heights computed from synthesis, the trunk's via
+stacks held through the main route pass, the scan shift through gates).
+The first gated layout (route_r30) failed sign-off's clock-pin transition
+at the typical corner. In the second (route_r31, runs/route_r31.rst) the
+tree stage splits each gate until its estimated load is at most 22 fF
+(1,785 gates and copies), sizes free leaves for the transition, and hangs
+no register on an early leaf (doc/clock_tree.rst). route_r31 was begun as
+the release build from a clean checkout of 2b45852 but stopped twice in
+its last ECO stage on pin names with brackets; the clone was moved
+forward to 8c8af81 before that stage ran again, so it is a working build
+and release 1.2 still needs its one clean `make signoff`. The state of
+each release 1.2 target is in the table below; release 1.1 still builds
+from fb50cad and keeps its sections.
 
 | release 1.2 target | required | state | run |
 |---|---|---|---|
-| power at the sign-off workload | at most 75.6 mW | 55.301 mW, sign-off's power check on route_r30's final database (clock 15.387 and sequential 22.318 mW, against 23.153 and 42.731 mW in release 1.1); leakage 0.013 mW | e885f26, route_r30, so_final_r30 |
-| idle power | reported beside release 1.1's | release 1.1: 65.244 mW (`make power-idle`); release 1.2: 33.174 mW on route_r30's final database (`make power-idle`'s configuration) | power_r28, route_r30 |
-| standard-cell area | at most 972,979 um2 | 897,232 um2 routed, 46,855 cells, 52.1% of the core with the macros | route_r30 |
-| proof against release 1.1 | equiv against fb50cad's netlist, nothing unproved | passes on route_r30's final database (7,155 registers, nothing unproved) | route_r30, `make equiv-release-1.1` |
-| register skew | at most 0.523 ns slow, 0.234 ns fast (routed) | **not met**: 0.779 ns and 0.338 ns routed (flow's extraction) | route_r30 |
-| setup, hold | not negative at every corner in sign-off | setup +0.248 ns, hold +0.032 ns fast (sign-off's slack check passes) | route_r30, so_final_r30 |
-| clock-pin slew | sign-off's `clocks` check | **fails**: 249 ps at the typical corner against 150 ps, 2,909 of 7,155 clock pins over | route_r30, so_final_r30 |
-| main route pass | sign-off's routing check passes | passes on the main pass of route_r30 (0 markers, 0 unrouted nets; 489 trunk nets held with 6,025 via-stack patches) | route_r30, `make check-droute-routing` |
-| trunk report | passes, with every bad case caught | 0 of 4,228 segments failed on route_r30's final database; 1,920 clock nets joined; all cases caught | route_r30 |
-| bench, coverage, mutants | locked bench at the locked bars | 12 of 12 runs; 99.65% of lines, 98.97% of branches; 26 of 30 mutants (bar 85%), 20 of 20 in control | `make ci` at 89fdcac |
-| sign-off | `make signoff` from a clean checkout, SIGNOFF PASS | not run | |
+| power at the sign-off workload | at most 75.6 mW | 65.760 mW, sign-off's power check (clock 25.534 and sequential 22.591 mW, against 23.153 and 42.731 mW in release 1.1); leakage 0.014 mW. route_r30 drew 55.301 mW but failed the clocks check | 2b45852 to 8c8af81, route_r31, signoff_r31; power_r31 |
+| idle power | reported beside release 1.1's | release 1.1: 65.244 mW; route_r31: 43.452 mW (`make power-idle`) | power_r28, route_r31 |
+| standard-cell area | at most 972,979 um2 | 937,132 um2 routed, 48,184 cells, 53.4% of the core with the macros | route_r31 |
+| proof against release 1.1 | equiv against fb50cad's netlist, nothing unproved | passes on route_r31's final database (`make equiv-release-1.1` in its `make signoff`) | route_r31 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast (routed) | 0.394 ns and 0.212 ns (flow's extraction); both ends behind bank gates | route_r31 |
+| setup, hold, recovery, removal, clock gating | not negative at every corner in sign-off | setup +0.286 ns slow, hold +0.054 ns fast, removal +0.257 ns shift fast; the ten worst hold paths at the fast corner in runs/signoff_r31.rst | route_r31, signoff_r31 |
+| clock-pin slew | sign-off's `clocks` check | passes, 13 of 13; largest clock-pin transition 115.7 ps against 150 ps (route_r30: 249 ps) | route_r31, signoff_r31 |
+| main route pass | sign-off's routing check passes | passes on route_r31's main pass (6 of 6; 859 trunk nets held with 10,067 via-stack patches, 0 markers) | route_r31, `make check-droute-routing` |
+| trunk report | passes, with every bad case caught | 0 of 7,082 segments failed on route_r31's final database; 3,199 clock nets joined; all cases caught | route_r31 |
+| bench, coverage, mutants, gate-level simulation | locked bench at the locked bars | bench 15 of 15 items; 99.648% of lines, 98.973% of branches; 26 of 30 mutants (bar 85%), 20 of 20 in control; gate-level 24 of 24 | signoff_r31 |
+| sign-off | `make signoff` from a clean checkout, SIGNOFF PASS | not yet from a clean checkout. In route_r31's clone, moved forward twice: SIGNOFF PASS, 29 checks, record compared (19 of 19), every project check passes with its bad cases caught, make exits 0 | route_r31, signoff_r31 |
+| release run | `signoff run --release` with the lock and the renewed record | SIGNOFF PASS, 30 checks, lock (3 of 3) and record (19 of 19) included, on route_r31's final database | bff348e, signoff_r31 |
 
-## Targets and results
+The record in runs/signoff.csv is now route_r31's (signoff_r31's record
+run); release 1.1's record stays in fb50cad. The hand-off views and the
+integration document's figures are still release 1.1's.
+
+**Release 1.1 is signed off.** One `make signoff NUM_THREADS=8` from a
+clean checkout of fb50cad, with an empty build folder and an empty home
+folder (route_r29, runs/route_r29.rst), gives SIGNOFF PASS with 29 checks
+passing and the record compared (19 of 19); every project check passes
+with its bad cases caught, and make exits with status 0. It rebuilt the
+databases of route_r28, the release build, byte for byte, and
+`signoff run --release` from this repository at fcd7470 on that database
+passes 30 checks with the lock included (signoff_r28, runs/signoff_r28.rst). The trunk report passes on the final
+database with no clock segment off Metal4 and Metal5 and no other shape
+within twice the layer spacing of the trunk. `signoff/pending` is empty.
+Release 1.0 (route_r25) stays as it was, not signed off.
+
+## Targets and results of release 1.1
 
 | target | required | measured | commit, run |
 |---|---|---|---|
