@@ -175,3 +175,25 @@ copy (1.179 ns).
 Pictures: runs/route_r31/layout_routed.png (``flow/picture.py`` on
 ``final.def``) and doc/clock_gates.png (``make clock-picture``'s scripts
 on ``final.odb``: 1,785 gates, 555 leaf buffers, 857 trunk buffers).
+
+Views
+-----
+
+``make views check-views NUM_THREADS=8`` in route_r31's clone (at
+8c8af81, after its ``make signoff``) wrote every view: the GDS, the LEF
+(530 pins, 528 signal), both netlists (48,194 cells), the Liberty of each
+corner in a session of its own (1,586 tables derated, 515 of 528 ports
+with arcs, the 13 others constant, held by case analysis or read by no
+cell, as listed by the session), the shift models (1,588 tables), the
+SPEF and the constraints of both modes at three corners. ``check-views``
+then failed: its case ``views_axi_false_path`` (a false path from
+``axi_wdata[5]``) was not caught by the arc check, because with the
+write-data lanes gated that port is the only start point of
+``u_registers.write_data[5]``, and the session's constraint check stopped
+first on the unconstrained endpoint. The case now puts the false path on
+``axi_araddr[2]`` (commit b18df2e). Run by
+hand with the recipe of ``check-views`` on route_r31's views, since the
+clone could not take the new commit without redoing its ECO stage, both
+cases were caught: the new case on 1 port without an arc
+(``axi_araddr[2]``) and ``views_reg_clk_generated`` on 97. These views
+are a working build's and are not handed off.
