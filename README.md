@@ -124,6 +124,7 @@ Closed since release 1.0:
 - setup. The two hit-select registers of the check cache, where the worst
   paths of release 1.0 started, hang on early leaves of their own, so
   they launch when the read-return registers capture (doc/clock_tree.rst).
+  Release 1.2 has no early leaves.
 - Liberty arcs for the `axi_` ports against `clk` and a shift model for
   the scan ports (doc/integration.rst).
 - congestion reports under their own names, and DR-22 and DR-23 with the
