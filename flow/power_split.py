@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """usage: flow/power_split.py INSTANCES_TSV PLACES_TSV [TOP_RTL]
 
-Flip-flops and macros are summed by unit, clock-tree cells apart, and every
-other cell by the row or band that holds its centre.
+Flip-flops and macros are summed by unit, clock-tree cells apart by kind
+(clock gates, leaf buffers that clock flip-flops or macros, tree buffers
+that drive only clock cells), and every other cell by the row or band that
+holds its centre.
 """
 import collections
 import re
@@ -19,6 +21,8 @@ BANDS = [
     ("band B", 822.75, 1279.82),
     ("row N", 1279.82, 1398.60),
 ]
+
+CLOCK_KINDS = {"gate": "clock gates", "leaf": "leaf buffers", "tree": "tree buffers"}
 
 MACRO_GROUPS = {"u_wbuf": "write buffer", "u_rbuf": "read buffer", "u_cword": "check words", "u_cpar": "check words"}
 
@@ -58,8 +62,11 @@ def main():
     with open(places) as stream:
         next(stream)
         for line in stream:
-            name, master, x, y, clock = line.rstrip("\n").split("\t")
-            where[name.replace("\\", "")] = (float(y), clock == "1")
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6 or fields[4] not in ("0", "1") or (fields[4] == "1") != (fields[5] in CLOCK_KINDS):
+                sys.exit(f"power_split: unread line in {places}: {line.strip()}")
+            name, master, x, y, clock, kind = fields
+            where[name.replace("\\", "")] = (float(y), CLOCK_KINDS.get(kind))
 
     units = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     bands = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
@@ -88,7 +95,7 @@ def main():
                 y, clock = where[name]
                 if cell.startswith("sg13g2_fill") or cell.startswith("sg13g2_decap"):
                     continue
-                key = ("clock tree", "all bands") if clock else ("other cells", band_of(y))
+                key = ("clock tree", clock) if clock else ("other cells", band_of(y))
                 target = bands
             entry = target[key]
             entry[0] += 1
