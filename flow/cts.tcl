@@ -220,11 +220,19 @@ proc net_capacitance {net} {
 # Clock nets get no estimate while their clock is ideal, so the clocks are
 # propagated for this step only.
 set_propagated_clock [all_clocks]
+# The gates in the order of their names: the keys of origin are the
+# handles' addresses, whose order changes from run to run, and the order of
+# the splits names the copies and sets the order of instances in the
+# database, which the tree builder follows.
+proc gates_by_name {} {
+  global origin
+  return [lmap pair [lsort -index 0 [lmap inst [array names origin] {list [$inst getName] $inst}]] {lindex $pair 1}]
+}
 set cap_splits 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set heavy {}
-  foreach inst [array names origin] {
+  foreach inst [gates_by_name] {
     set items [gate_items $inst]
     if {[llength $items] > 1 && [net_capacitance [[$inst findITerm GCLK] getNet]] > $gate_cap_limit} {
       lappend heavy $inst
