@@ -429,3 +429,19 @@ global routing of the new one.
        pin over a limit; the ECO with the lookup sized 9 drivers and left
        1 slow-corner slew pin where route_r31's ECO, without it, sized 8
        and left 5. The ECO fix (7dbdadf) came after route_r31's ECO ran
+   * - R12-3
+     - The tree stage's second splitting pass (R12-1) walked the gates in
+       the order of a Tcl array keyed by the gates' odb handles, whose
+       text holds their addresses and so changes from run to run. The
+       order of the splits named the copies and set the order of the new
+       instances in the database, which the tree builder follows, so two
+       builds of one commit gave different trees.
+     - moderate
+     - The pass walks the gates in the order of their names (b056656).
+     - two clean builds of 7f00135 (route_r31's flow): equal placements,
+       but ``7_0_leaves.odb`` differed (same instances and places, other
+       copy names and order); at b056656 the leaf stage and the upper tree
+       stage, run twice on one placement at eight threads, gave the same
+       MD5
+     - fixed: route_r31 was built before the fix, so release 1.2's clean
+       build has a tree of its own (same counts within 3 buffers)
