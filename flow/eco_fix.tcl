@@ -128,11 +128,24 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach net [clock_tree_nets] {
-  if {[dict exists $touched [$net getName]]} {
-    error "eco_fix: clock net [$net getName] touched"
-  }
+# No trunk net may change. A leaf net (one with a register or macro clock
+# pin on it) is routed like any signal net by the main pass, so it may be
+# routed again here when a flip-flop on it is resized (release 1.2's clean
+# build: a scan flip-flop driving an output buffer, behind a bank gate).
+set trunk [dict create]
+foreach net [trunk_nets] {
+  dict set trunk [$net getName] 1
 }
+set leaf_nets 0
+foreach net [clock_tree_nets] {
+  if {![dict exists $touched [$net getName]]} continue
+  if {[dict exists $trunk [$net getName]]} {
+    error "eco_fix: trunk net [$net getName] touched"
+  }
+  puts "eco_fix: clock leaf net [$net getName] routed again"
+  incr leaf_nets
+}
+write_figure $summary clock_leaf_nets_rerouted $leaf_nets
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
