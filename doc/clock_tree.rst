@@ -575,3 +575,13 @@ runs the clean-up pass once for each case under
 ``tests/cases/eco_clean_*.tcl``, which must stop it:
 ``eco_clean_signal_across_stack.tcl`` lays a Metal3 wire of a signal net
 across the Metal3 patch of a trunk via stack. ``make signoff`` runs both.
+
+The slew-fix stage (``flow/eco_fix.tcl``), the last ECO stage, may route
+a clock leaf net again when it resizes a flip-flop on it, and stops if a
+trunk net would change. The case ``tests/cases/eco_fix_trunk_touch.txt``
+is a list of drivers to size up, in the stage's own format, that names
+the trunk buffer ``clkbuf_5_31__f_clock_tap_b_east_1``. Run by hand in a
+build folder of its own, with a copy of release 1.2's ``9_eco_clean.odb``
+and the case as ``reports/9_eco_fix_pins.txt``, the stage sized the
+buffer up and stopped on the touched trunk net
+``clknet_3_7_0_clock_tap_b_east_1``. No make target runs it.
