@@ -491,7 +491,7 @@ Limits
   added, and the mutant stays a listed miss. Mutant 13 is set aside by
   the check. Sign-off's record run on route_r31 (signoff_r31) drew the
   same mutants with the same verdicts: 26 of 30 and 20 of 20, survivors
-  3, 6, 16 and 23.
+  3, 6, 16 and 23, and so did the record run on route_r32 (signoff_r32).
 
 Results
 -------

@@ -119,3 +119,9 @@ so_final_r30,2026-12-24,e885f26,signoff,0.248,,0.032,,,897231.7,46855,,"signoff 
 cts_r31,2026-12-25,2b45852,cts,0.028,0.00,0.050,,,,,,"tree stage alone on route_r30's placement: gates split to at most 22 fF estimated (1,785 gates and copies), free leaves within 0.115 ns, no early leaves, buffer distance 80 um; skew 0.441/0.219 ns at the tree stage; 25 fF and early-leaf variants in runs/cts_r31.rst"
 route_r31_groute,2026-12-25,2b45852,groute,-0.006,-0.01,0.050,0,,934557.5,47729,,"make signoff NUM_THREADS=8 in a clean clone of 2b45852 with an empty build and home folder; 859 trunk / 2,340 leaf clock nets; no trunk rule dropped"
 route_r31_route,2026-12-25,8c8af81,route,0.140,0.00,0.034,0,0,937132.2,48184,53.4,"main pass 2,175 s, 0 markers, routing check 6 of 6; slew-fix stage stopped twice on pin names with brackets, clone moved to b79dc98 and 8c8af81 before it ran again (stages before it ran once at 2b45852); routed skew 0.394 slow and 0.212 fast (flow's extraction); largest clock transition 0.189 ns slow"
+route_r32_first,2026-12-25,7f00135,cts,,,,,,,,,"make signoff NUM_THREADS=8 in a clean clone of 7f00135: 1_synth.v to 6_dplace.odb byte for byte as route_r31's, 7_0_leaves.odb not (same instances and places, other copy names and instance order: the second splitting pass walked a Tcl array keyed by odb handles); stopped in the detailed route; fixed in b056656 (review row R12-3)"
+route_r32_groute,2026-12-25,b056656,groute,-0.053,-0.07,0.051,0,,,,,"make signoff NUM_THREADS=8 in a clean clone of b056656 with an empty build and home folder; leaf and upper tree stages rerun on the same placement in a folder of their own gave the same MD5; 859 trunk / 2,340 leaf clock nets, 463 trunk nets feeding gates"
+route_r32_route,2026-12-25,53e2a76,route,0.080,0.00,0.036,0,0,937322.7,48154,53.4,"main pass 2,335 s, 0 markers, 0 unrouted; ECO sized 9; clean-up pass changed 0 wires; slew fix stopped at b056656 on a clock leaf net (scan flip-flop sch_wd_data[15] resized behind a bank gate); clone moved to 53e2a76 and only the slew fix and later redone: 2 drivers resized, 9 nets (1 clock leaf net) rerouted, no pin over a limit; routed skew 0.395 slow / 0.272 typical / 0.212 fast (flow's extraction)"
+signoff_r32_record,2026-12-25,53e2a76,signoff,0.260,,0.056,0,0,937323,48154,53.4,"signoff run --record -j 6 from the repository on route_r32's final database: SIGNOFF PASS with 29 checks (lock 3 of 3); power 65.843 mW (clock 25.578, sequential 22.597); IR 0.576/0.655 mV; clock-pin transition 127.0 ps at typical; mutants 26 of 30 and 20 of 20; coverage 99.648/98.973%; DRC 2622 s"
+power_r32,2026-12-25,3074e0d,power,,,,,,,48154,,"power split by owner with the clock tree by kind on route_r32 against release 1.1: tree buffers 13.864 mW (857) against 6.327 (285), leaf buffers 7.337 (555) against 16.818 (942), gates 4.378 (1,786); idle 43.497 mW (signoff run of the idle variant on route_r32) against 65.244"
+views_r32,2026-12-25,53e2a76,views,,,,,,,48164,,"make views check-views NUM_THREADS=4 in route_r32's clone after its route: LEF 530 pins (528 signal); netlist 48164 cells; functional Liberty 1586 tables derated and shift Liberty 1588 at three corners, 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners, 527 ports with delays; both views cases caught (axi_araddr[2]: 1 port; reg_clk generated: 97 ports); make exit 0"
