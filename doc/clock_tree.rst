@@ -381,13 +381,12 @@ with delay cells.
 Latency and skew
 ----------------
 
-Release 1.2's tree, as built in route_r31 (flow of 8c8af81, every stage
-up to the route's slew fix run at 2b45852; runs/route_r31.rst), on its
-final database with the flow's extraction, one corner a session
-(``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on
-``core_clk``, 4,169 of them behind bank clock gates, 75 on ``reg_clk``
-(56 gated) and 16 macro clock pins, with 3,199 clock nets, 859 of them
-trunk nets.
+Release 1.2's tree, as built in route_r33 (runs/route_r33.rst, a clean
+build of 53e2a76), on its final database with the flow's extraction, one
+corner a session (``10_timing_func_slow``, ``10_timing_func_fast``, and
+the typical corner by the same script): 7,080 registers on ``core_clk``,
+4,169 of them behind bank clock gates, 75 on ``reg_clk`` (56 gated) and 16
+macro clock pins, with 3,199 clock nets, 859 of them trunk nets.
 
 .. list-table::
    :header-rows: 1
@@ -397,51 +396,68 @@ trunk nets.
      - slow
      - fast
    * - ``core_clk`` registers, latency (ns)
-     - 1.360 to 1.754
-     - 0.591 to 0.803
+     - 1.352 to 1.748
+     - 0.589 to 0.801
    * - ``core_clk`` registers, mean latency (ns)
      - 1.486
-     - 0.662
+     - 0.664
    * - gated / free registers, mean latency (ns)
      - 1.500 / 1.467
-     - 0.666 / 0.656
+     - 0.668 / 0.657
    * - register skew (ns)
-     - 0.394
+     - 0.395
      - 0.212
    * - macro clock pins, latency (ns)
-     - 0.818 to 1.129
-     - 0.386 to 0.512
+     - 0.817 to 1.117
+     - 0.385 to 0.507
    * - port registers (163), largest offset from the mean (ns)
-     - 0.097
-     - 0.061
+     - 0.103
+     - 0.065
    * - ``reg_clk`` registers, latency (ns)
-     - 1.069 to 1.179
-     - 0.451 to 0.496
+     - 1.070 to 1.184
+     - 0.452 to 0.499
    * - ``reg_clk`` port registers (9), largest offset (ns)
-     - 0.040
-     - 0.018
+     - 0.036
+     - 0.016
    * - largest clock transition (ns)
-     - 0.189
-     - 0.123
+     - 0.214
+     - 0.129
    * - gating check on the register clock gate's GATE, setup / hold
        slack (ns)
-     - 1.823 / 1.143
-     - 2.702 / 0.510
+     - 1.841 / 1.129
+     - 2.729 / 0.486
 
-The register skew is within release 1.1's 0.523 ns and 0.234 ns. ``make
-arrival-ends`` names the registers at both ends: at both corners the
-earliest ``core_clk`` register is ``miss_set[0]``, behind a copy of the
-gate of ``u_check_cache.g_engine_lane[3]``, and the latest are
-``sch_wd_data[0]`` to ``[5]`` behind the gate of
-``u_scheduler_port.g_sch_wd_data_lane[0]``. Both ends are gated
-registers, so the skew is that of the gates and the tree (gate loads from
-a few fF to 22 fF, and tap trees of unequal depth), not that of a named
-register as with the early leaves of release 1.1.
+The register skew is within release 1.1's 0.523 ns and 0.234 ns (0.272 ns
+at the typical corner). ``make arrival-ends`` names the registers at both
+ends: at both corners the earliest ``core_clk`` register is
+``miss_set[0]``, behind a copy of the gate of
+``u_check_cache.g_engine_lane[3]``, and the latest are ``sch_wd_data[0]``
+to ``[5]`` behind the gate of ``u_scheduler_port.g_sch_wd_data_lane[0]``.
+Both ends are gated registers, so the skew is that of the gates and the
+tree (gate loads from a few fF to 22 fF, and tap trees of unequal depth),
+not that of a named register as with the early leaves of release 1.1.
+route_r31, built before the fix of R12-3, had the same ends and figures
+within 8 ps.
+
+Power of the tree
+~~~~~~~~~~~~~~~~~
+
+``make power-split`` sums the sign-off power of the tree's cells by kind
+(power_r32): at the bench workload the tree draws 25.578 mW in release
+1.2 against 23.153 mW in release 1.1. The 857 tree buffers, which drive
+only other clock cells, draw 13.864 mW (release 1.1: 285 of them,
+6.327 mW), the 555 free leaf buffers 7.337 mW (release 1.1: 942 leaf
+buffers, 16.818 mW) and the 1,786 clock gates 4.378 mW. The gates save
+their registers' clock pins (sequential power 22.597 against 42.731 mW),
+but each copy is one more load on the trunk, and the fanout limit of 8
+then needs about three times the tree buffers. A leaf buffer behind
+fewer, larger gates would trade gate copies for leaf buffers; it was not
+tried.
 
 .. image:: clock_gates.png
 
 The picture (``make clock-picture``, ``flow/clock_places.tcl`` and
-``flow/clock_picture.py`` on route_r31's final database) shows where the
+``flow/clock_picture.py`` on route_r33's final database) shows where the
 1,785 bank clock gates (red), 555 leaf buffers (green) and 857 trunk
 buffers (blue) sit, each drawn as an 8 um square, with the macros in
 grey. North is at the top: band B, between rows N and M2, holds most of

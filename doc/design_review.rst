@@ -302,6 +302,8 @@ global routing of the new one.
        main pass's database); ``make check-eco-clean-case``; trunk_r30
      - passes on release 1.1's global route (trunk_r30: 0 shorts, 0
        spacing faults); passes on route_r30 with the gates (main pass, 489 trunk nets)
+       and on the release build route_r33 (main pass, 859 trunk nets;
+       the clean-up pass found 0 markers and changed 0 wires)
    * - R11-2
      - The band areas are typed into the floorplan script, and clock
        gating moves each unit's area.
@@ -319,9 +321,10 @@ global routing of the new one.
        in route_r28. The computed heights give band A one more row than
        release 1.1, but the multiplexers that the gates remove were mostly
        band A logic. Global route has no overflow, so the heights were not
-       changed. route_r31's placement is byte for byte route_r30's, so
-       the figures stand for it too.
-     - route_r30 placement and global route; route_r31
+       changed. The placements of route_r31, route_r32 and the release
+       build route_r33 are byte for byte route_r30's, so the figures
+       stand for them too.
+     - route_r30 placement and global route; route_r31 to route_r33
      - open
    * - R11-4
      - Hold at the fast corner was +0.028 ns in the flow and +0.048 ns in
@@ -332,7 +335,9 @@ global routing of the new one.
        corner, and the delay cells count against the area target.
      - route_r30: sign-off's slack check on the final database
      - passes on route_r30 (so_final_r30): hold +0.032 ns fast, +0.115
-       typical, +0.142 slow; cell area 897,232 um2 routed
+       typical, +0.142 slow; cell area 897,232 um2 routed. Passes on
+       route_r32 (signoff_r32): hold +0.056 ns fast, +0.122 typical,
+       +0.166 slow; cell area 937,323 um2
    * - RV12-1
      - A gate hung on a tap like a flip-flop adds its delay to every
        register behind it and unbalances the gated branches.
@@ -350,8 +355,9 @@ global routing of the new one.
        the early leaves and with the capacitance bound of R12-1, the tree
        stage of cts_r31 reads 0.441 and 0.219 ns, and routed route_r31
        0.394 and 0.212 ns (flow's extraction), within the bars; both ends
-       are gated registers (``make arrival-ends``). Met on route_r31, not
-       yet on a release build
+       are gated registers (``make arrival-ends``). Met on route_r31 and
+       on route_r32: 0.395 and 0.212 ns, same ends; met on the release
+       build route_r33, whose final database is route_r32's byte for byte
    * - RV12-2
      - A gate enable that misses one load condition is proved equal to
        the new RTL and may pass the bench.
@@ -362,7 +368,8 @@ global routing of the new one.
      - ``make equiv-release-1.1``
      - passes on route_r30's tree-stage and final databases: 7,155
        registers, their clocks and resets, 228 outputs and 2,336 macro
-       inputs, nothing unproved
+       inputs, nothing unproved. Passes on the release build route_r33's
+       final database in its ``make signoff``: every point proved
    * - RV12-3
      - The gate cell cannot drive a trunk net, so a gate that drives leaf
        buffers needs a buffer and adds trunk nets and via stacks.
@@ -406,7 +413,9 @@ global routing of the new one.
        route_r30's routed typical transitions (runs/cts_r31.rst).
      - sign-off's ``clocks`` check on route_r30 (so_final_r30) and on
        route_r31 (signoff_r31); tree-stage estimate of cts_r31
-     - passes on route_r31 (clocks 13 of 13 in signoff_r31), where
+     - passes on route_r31 (clocks 13 of 13 in signoff_r31) and on
+       route_r32 (signoff_r32, largest clock-pin transition 127.0 ps at
+       the typical corner), where
        route_r30 read 249 ps at the typical corner against at most
        150 ps, 2,909 of 7,155 register clock pins over. The extra gates
        and trunk nets raise the clock tree's power from 15.387 to
@@ -444,4 +453,25 @@ global routing of the new one.
        stage, run twice on one placement at eight threads, gave the same
        MD5
      - fixed: route_r31 was built before the fix, so release 1.2's clean
-       build has a tree of its own (same counts within 3 buffers)
+       builds have a tree of their own (same counts within 3 buffers);
+       route_r32 and route_r33, two clean builds of the fixed flow, gave
+       the same databases byte for byte
+   * - R12-4
+     - The slew-fix stage, the last ECO stage, stopped on any clock net
+       that its changes touched. With the bank gates, a flip-flop that
+       drives a long signal net sits on a gated leaf net, so sizing it up
+       stopped the stage (route_r32 at b056656: scan flip-flop
+       ``sch_wd_data[15]`` behind a copy of the gate of
+       ``g_sch_wd_data_lane[1]``).
+     - moderate
+     - A clock leaf net, which the main pass routes like any signal net,
+       may be routed again; a trunk net still stops the stage (53e2a76).
+     - route_r32's slew fix after the move; the bad case
+       ``tests/cases/eco_fix_trunk_touch.txt`` by hand on a copy of its
+       ``9_eco_clean.odb``
+     - fixed: route_r32's stage resized the two drivers, routed 9 nets
+       again (1 clock leaf net) and left no pin over a limit; the case
+       stopped the stage on the trunk net
+       ``clknet_3_7_0_clock_tap_b_east_1``. The release build route_r33
+       ran the stage once, from a clean checkout, with the same pins and
+       the same database as route_r32
