@@ -125,3 +125,4 @@ route_r32_route,2026-12-25,53e2a76,route,0.080,0.00,0.036,0,0,937322.7,48154,53.
 signoff_r32_record,2026-12-25,53e2a76,signoff,0.260,,0.056,0,0,937323,48154,53.4,"signoff run --record -j 6 from the repository on route_r32's final database: SIGNOFF PASS with 29 checks (lock 3 of 3); power 65.843 mW (clock 25.578, sequential 22.597); IR 0.576/0.655 mV; clock-pin transition 127.0 ps at typical; mutants 26 of 30 and 20 of 20; coverage 99.648/98.973%; DRC 2622 s"
 power_r32,2026-12-25,3074e0d,power,,,,,,,48154,,"power split by owner with the clock tree by kind on route_r32 against release 1.1: tree buffers 13.864 mW (857) against 6.327 (285), leaf buffers 7.337 (555) against 16.818 (942), gates 4.378 (1,786); idle 43.497 mW (signoff run of the idle variant on route_r32) against 65.244"
 views_r32,2026-12-25,53e2a76,views,,,,,,,48164,,"make views check-views NUM_THREADS=4 in route_r32's clone after its route: LEF 530 pins (528 signal); netlist 48164 cells; functional Liberty 1586 tables derated and shift Liberty 1588 at three corners, 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners, 527 ports with delays; both views cases caught (axi_araddr[2]: 1 port; reg_clk generated: 97 ports); make exit 0"
+route_r33,2026-12-25,53e2a76,signoff,0.260,,0.056,0,0,937323,48154,53.4,"release build: make signoff NUM_THREADS=8 once in a fresh clone of 53e2a76 with an empty build and home folder, nothing moved; every stage database, final.odb and final.def byte for byte route_r32's, GDS only header dates (476 records); all project checks pass with their cases; SIGNOFF PASS 29 checks, record 19 of 19; make exit 0; 3 h 32 min"

@@ -12,55 +12,53 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of run route_r28 (flow/picture.py,
-`make picture-routed`), north at the top: the second check-word bank in
-row N, band B, the first bank in row M2 (`u_cword_0` west, `u_cpar_0`
-east), the read-return buffer in row M1 one row below it, band A, and the
-write buffer in row S at the bottom.
+The picture shows the routed design of release 1.2, run route_r33
+(flow/picture.py, `make picture-routed`), north at the top: the second
+check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
+west, `u_cpar_0` east), the read-return buffer in row M1 one row below
+it, band A, and the write buffer in row S at the bottom.
 
-**Release 1.2 is in progress and not signed off.** Release 1.1's power
-report (power_r28, runs/power_r28.rst) found 65.24 of its 83.98 mW drawn
-with no traffic at all, 42.08 mW of it in the clock pins of flip-flops
-that every register bank clocks in every cycle and holds through a
-feedback multiplexer. This report is the reason the RTL changed after the
-freeze: from commit 512f46d, 157 register banks (4,225 of the 7,155
-flip-flops) are clocked through 549 integrated clock gates, one for each
-byte lane, and the multiplexers are gone (doc/microarchitecture.rst, Clock
-gating). The aim is dynamic power, at most 75.6 mW at the sign-off
-workload, 10% below release 1.1. Leakage is reported, not targeted. The
-tree, the flow and the checks have followed (gates at the leaf level of
-the clock tree, band heights computed from synthesis, the trunk's via
-stacks held through the main route pass, the scan shift through gates).
-The first gated layout (route_r30) failed sign-off's clock-pin transition
-at the typical corner. In the second (route_r31, runs/route_r31.rst) the
-tree stage splits each gate until its estimated load is at most 22 fF
-(1,785 gates and copies), sizes free leaves for the transition, and hangs
-no register on an early leaf (doc/clock_tree.rst). route_r31 was begun as
-the release build from a clean checkout of 2b45852 but stopped twice in
-its last ECO stage on pin names with brackets; the clone was moved
-forward to 8c8af81 before that stage ran again, so it is a working build
-and release 1.2 still needs its one clean `make signoff`. The state of
-each release 1.2 target is in the table below; release 1.1 still builds
-from fb50cad and keeps its sections.
+**Release 1.2 is signed off.** One `make signoff NUM_THREADS=8` from a
+clean checkout of 53e2a76, with an empty build folder and an empty home
+folder (route_r33, runs/route_r33.rst), gives SIGNOFF PASS with 29 checks
+passing and the record compared (19 of 19); every project check passes
+with its bad cases caught, and make exits with status 0. Its databases
+are byte for byte those of route_r32, on which the record run and
+`signoff run --release` from this repository (SIGNOFF PASS, 30 checks,
+lock and renewed record included) ran (runs/signoff_r32.rst).
+`signoff/pending` is empty.
 
-| release 1.2 target | required | state | run |
+Release 1.1's power report (power_r28, runs/power_r28.rst) found 65.24 of
+its 83.98 mW drawn with no traffic at all, 42.08 mW of it in the clock
+pins of flip-flops that every register bank clocks in every cycle and
+holds through a feedback multiplexer. This report is the reason the RTL
+changed after the freeze: from commit 512f46d, 157 register banks (4,225
+of the 7,155 flip-flops) are clocked through 549 integrated clock gates,
+one for each byte lane, and the multiplexers are gone
+(doc/microarchitecture.rst, Clock gating). The aim is dynamic power, at
+most 75.6 mW at the sign-off workload, 10% below release 1.1; leakage is
+reported, not targeted. The tree, the flow and the checks have followed:
+gates at the leaf level of the clock tree, each split by the tree stage
+until its estimated load is at most 22 fF (1,785 gates and copies), free
+leaves sized for the clock-pin transition, no early leaves
+(doc/clock_tree.rst), band heights computed from synthesis, the trunk's
+via stacks held through the main route pass, and the scan shift through
+the gates. Release 1.1 still builds from fb50cad and keeps its sections.
+
+| release 1.2 target | required | measured | commit, run |
 |---|---|---|---|
-| power at the sign-off workload | at most 75.6 mW | 65.760 mW, sign-off's power check (clock 25.534 and sequential 22.591 mW, against 23.153 and 42.731 mW in release 1.1); leakage 0.014 mW. route_r30 drew 55.301 mW but failed the clocks check | 2b45852 to 8c8af81, route_r31, signoff_r31; power_r31 |
-| idle power | reported beside release 1.1's | release 1.1: 65.244 mW; route_r31: 43.452 mW (`make power-idle`) | power_r28, route_r31 |
-| standard-cell area | at most 972,979 um2 | 937,132 um2 routed, 48,184 cells, 53.4% of the core with the macros | route_r31 |
-| proof against release 1.1 | equiv against fb50cad's netlist, nothing unproved | passes on route_r31's final database (`make equiv-release-1.1` in its `make signoff`) | route_r31 |
-| register skew | at most 0.523 ns slow, 0.234 ns fast (routed) | 0.394 ns and 0.212 ns (flow's extraction); both ends behind bank gates | route_r31 |
-| setup, hold, recovery, removal, clock gating | not negative at every corner in sign-off | setup +0.286 ns slow, hold +0.054 ns fast, removal +0.257 ns shift fast; the ten worst hold paths at the fast corner in runs/signoff_r31.rst | route_r31, signoff_r31 |
-| clock-pin slew | sign-off's `clocks` check | passes, 13 of 13; largest clock-pin transition 115.7 ps against 150 ps (route_r30: 249 ps) | route_r31, signoff_r31 |
-| main route pass | sign-off's routing check passes | passes on route_r31's main pass (6 of 6; 859 trunk nets held with 10,067 via-stack patches, 0 markers) | route_r31, `make check-droute-routing` |
-| trunk report | passes, with every bad case caught | 0 of 7,082 segments failed on route_r31's final database; 3,199 clock nets joined; all cases caught | route_r31 |
-| bench, coverage, mutants, gate-level simulation | locked bench at the locked bars | bench 15 of 15 items; 99.648% of lines, 98.973% of branches; 26 of 30 mutants (bar 85%), 20 of 20 in control; gate-level 24 of 24 | signoff_r31 |
-| sign-off | `make signoff` from a clean checkout, SIGNOFF PASS | not yet from a clean checkout. In route_r31's clone, moved forward twice: SIGNOFF PASS, 29 checks, record compared (19 of 19), every project check passes with its bad cases caught, make exits 0 | route_r31, signoff_r31 |
-| release run | `signoff run --release` with the lock and the renewed record | SIGNOFF PASS, 30 checks, lock (3 of 3) and record (19 of 19) included, on route_r31's final database | bff348e, signoff_r31 |
-
-The record in runs/signoff.csv is now route_r31's (signoff_r31's record
-run); release 1.1's record stays in fb50cad. The hand-off views and the
-integration document's figures are still release 1.1's.
+| power at the sign-off workload | at most 75.6 mW | 65.843 mW, sign-off's power check (clock 25.578 and sequential 22.597 mW, against 23.153 and 42.731 mW in release 1.1); leakage 0.014 mW | 53e2a76, route_r33, signoff_r32; power_r32 |
+| idle power | reported beside release 1.1's | 43.497 mW against 65.244 mW (`make power-idle`, the same on route_r32 and in route_r33's `make signoff`) | 53e2a76, power_r32, power_r28 |
+| standard-cell area | at most 972,979 um2 | 937,323 um2 routed, 48,154 cells, 53.4% of the core with the macros | 53e2a76, route_r33 |
+| proof against release 1.1 | equiv against fb50cad's netlist, nothing unproved | passes on route_r33's final database in its `make signoff` (`make equiv-release-1.1`: every point proved against fb50cad) | 53e2a76, route_r33 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast (routed) | 0.395 ns and 0.212 ns (flow's extraction); both ends behind bank gates | 53e2a76, route_r33 |
+| setup, hold, recovery, removal, clock gating | not negative at every corner in sign-off | setup +0.260 ns slow, hold +0.056 ns fast, recovery +1.039 ns slow; the ten worst hold paths at the fast corner in runs/signoff_r32.rst | 53e2a76, signoff_r32 |
+| clock-pin slew | sign-off's `clocks` check | passes, 13 of 13; largest clock-pin transition 127.0 ps against 150 ps | 53e2a76, signoff_r32 |
+| main route pass | sign-off's routing check passes | passes on route_r33's main pass (6 of 6; 859 trunk nets held with 10,079 via-stack patches, 0 markers); the clean-up pass after the ECO route changed 0 wires | 53e2a76, route_r33, `make check-droute-routing` |
+| trunk report | passes, with every bad case caught | 0 of 7,092 segments failed on route_r33's final database (859 trunk, 2,340 leaf nets); 3,199 clock nets joined; every case caught | 53e2a76, route_r33 |
+| bench, coverage, mutants, gate-level simulation | locked bench at the locked bars | bench 15 of 15 items; 99.648% of lines, 98.973% of branches; 26 of 30 mutants (bar 85%), 20 of 20 in control; gate-level 24 of 24 | 53e2a76, signoff_r32 |
+| sign-off | `make signoff` from a clean checkout, SIGNOFF PASS, make exits 0 | SIGNOFF PASS, 29 checks, record compared (19 of 19, against route_r31's record of that commit), every project check passes with its bad cases caught, make exits 0 (3 h 32 min) | 53e2a76, route_r33 |
+| release run | `signoff run --release` with the lock and the renewed record | SIGNOFF PASS, 30 checks, lock (3 of 3) and record (19 of 19) included, exit 0, on route_r32's final database, which route_r33 rebuilt byte for byte | a2c111d, signoff_r32 |
 
 **Release 1.1 is signed off.** One `make signoff NUM_THREADS=8` from a
 clean checkout of fb50cad, with an empty build folder and an empty home
@@ -142,6 +140,47 @@ figures of route_r28, as accepted findings.
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
 
+## Release 1.2
+
+Release 1.2 is made from route_r33 with the flow, RTL and constraints of
+commit 53e2a76.
+
+| run | release 1.1 (route_r28, fb50cad) | release 1.2 (53e2a76) |
+|---|---|---|
+| `signoff run --record` | SIGNOFF PASS, 28 checks (signoff_r28) | SIGNOFF PASS, 29 checks with the lock, on route_r32's final database (signoff_r32) |
+| `make signoff` from a clean checkout | route_r29: SIGNOFF PASS, 29 checks, record 19 of 19, make exits 0 | route_r33: SIGNOFF PASS, 29 checks, record 19 of 19, every project check with its cases, make exits 0 |
+| `signoff run --release` from this repository | SIGNOFF PASS, 30 checks, lock and record included | SIGNOFF PASS, 30 checks, lock (3 of 3) and record (19 of 19) included, exit 0, at a2c111d on route_r32's final database (signoff_r32) |
+| setup / hold, sign-off (ns) | +0.201 / +0.048 | +0.260 / +0.056 |
+| power at the workload / idle (mW) | 83.982 / 65.244 | 65.843 / 43.497 |
+| standard-cell area (um2) | 972,979 | 937,323 |
+| trunk report, final database | 0 of 2,653 | 0 of 7,092 |
+
+route_r32 was begun as the release build, from a clean checkout, and
+found two faults of the flow. Its tree stage did not repeat route_r31's
+database: the second splitting pass walked the gates in an order that
+followed the addresses of their handles, so the copies' names and the
+order of instances changed from run to run (review row R12-3, fixed in
+b056656, and the build begun again). At b056656 its slew-fix stage then
+stopped on a clock leaf net when it sized up a scan flip-flop behind a
+bank gate (R12-4, fixed in 53e2a76); the clone was moved to 53e2a76 for
+that stage alone. route_r33 then ran `make signoff NUM_THREADS=8` once in
+a fresh clone of 53e2a76, with an empty build folder and an empty home
+folder and nothing moved, and rebuilt route_r32's databases byte for
+byte (the GDS differs only in its header dates), so the sign-off runs,
+views, power split and pictures made on route_r32's database hold for
+the release build (runs/route_r33.rst, runs/signoff_r32.rst,
+runs/power_r32.rst). Stages to GDS took 2 h 23 min at eight threads on a
+shared machine.
+
+Open in release 1.2, each written in the design review table or the
+test checks: band A holds 24.1% and band B 46.7% of free row area at
+global placement (R11-3, heights not changed, global route without
+overflow); mutant 6 (`wbuf_access` never reset) survives, and the bench
+is locked for this release; the clock tree draws 25.578 mW against
+23.153 mW in release 1.1, because 857 tree buffers feed the 1,785 gates
+and copies (doc/clock_tree.rst, Power of the tree), and a leaf buffer
+behind fewer, larger gates was not tried. `signoff/pending` is empty.
+
 ## Release 1.1
 
 Release 1.1 is made from route_r28 with the flow, RTL and constraints of
@@ -208,11 +247,16 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, the floorplan and scan check with its bad cases, and
 `signoff run --early` on the placed database. With `-j3` the function
 checks run beside the flow; on a clean clone with an empty HOME this took
-10 min 7 s at commit c0c73aa (8 flow threads).
+13 min 33 s at commit 36fbf01 (8 flow threads, at nice 19 beside a
+release build).
 
 Other targets: `make synth floorplan pdn gplace scan dplace place` for the
 flow stages, `make cts groute droute eco finish route check-trunk check-clock-open pin-table` for the
 later stages, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
+`make power-split power-idle bank-slack gating-estimate` for the power
+by owner and with no traffic (after a sign-off run), `make arrival-ends
+worst-hold clock-picture picture-routed` for the ends of the register
+skew, the ten worst hold paths, and the clock-gate and routed pictures,
 `make model` for the protocol models (outside CI). `REQ_ENTRIES` and
 `NUM_THREADS` are make variables (16 and 8). Build products go under
 `build/`.
