@@ -6,6 +6,7 @@
     "rtl/iecc_sram_2p_256x32.sv",
     "rtl/iecc_sram_2p_256x16.sv",
     "rtl/iecc_clock_gate.sv",
+    "rtl/iecc_metal_revision.sv",
     "rtl/iecc_clock_divider.sv",
     "rtl/iecc_reset_sync.sv",
     "rtl/iecc_encoder.sv",

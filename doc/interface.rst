@@ -553,7 +553,7 @@ write takes at least two ``reg_clk`` edges, since ``axi_awready`` and
    * - 0x000
      - ``ID``
      - RO
-     - ``0x1ECC_0100``
+     - ``0x1ECC_0100``; [7:0] is the metal revision, 0x00 in release 1.3
    * - 0x004
      - ``CONFIG``
      - RO

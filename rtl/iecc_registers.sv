@@ -90,6 +90,7 @@ module iecc_registers #(
     localparam logic [1:0] RESP_OKAY   = 2'b00;
     localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+    // ID's low byte is the metal revision, which iecc_metal_revision sets
     localparam logic [31:0] ID_VALUE = 32'h1ECC_0100;
     localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'd32, 8'd2, 8'(REQ_ENTRIES)};
 
@@ -139,6 +140,13 @@ module iecc_registers #(
     logic [31:0] write_data;
     logic [3:0]  write_strobe;
     logic [31:0] read_data;
+    logic [7:0]  metal_revision;
+
+    iecc_metal_revision #(
+        .REVISION (ID_VALUE[7:0])
+    ) u_metal_revision (
+        .revision (metal_revision)
+    );
 
     localparam int COUNT_CORRECTED     = 0;
     localparam int COUNT_UNCORRECTABLE = 1;
@@ -221,7 +229,7 @@ module iecc_registers #(
     // axi read channel
     always_comb begin
         case (axi_araddr)
-            ADDRESS_ID:                  read_data = ID_VALUE;
+            ADDRESS_ID:                  read_data = {ID_VALUE[31:8], metal_revision};
             ADDRESS_CONFIG:              read_data = CONFIG_VALUE;
             ADDRESS_CHECK_BASE:          read_data = {8'd0, check_base};
             ADDRESS_ALARM_STATUS:        read_data = {28'd0, status};

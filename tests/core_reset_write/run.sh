@@ -49,7 +49,7 @@ verilator --cc --exe --main --timing --build -j "${BENCH_JOBS:-4}" --top-module 
   --timescale 1ns/1ps --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= \
   --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
-  tests/upset/sg13g2_slgcp_1.sv "${models[@]}" $rtl $bench \
+  tests/upset/sg13g2_slgcp_1.sv tests/upset/sg13g2_ties.sv "${models[@]}" $rtl $bench \
   > "$out/compile.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/Vlarache_iecc_tb" ]; then
   grep -E '%Error|error:' "$out/compile.log" | head -10

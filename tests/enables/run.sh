@@ -50,7 +50,7 @@ verilator --cc --exe --main --timing --build -j "${ENABLES_JOBS:-2}" -Mdir "$out
   --timescale 1ns/1ps --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= \
   --output-split-cfuncs 1000 -Wno-fatal -Wno-MULTITOP \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
-  tests/upset/sg13g2_slgcp_1.sv "${models[@]}" $rtl $sources "$out/enable_monitor.sv" \
+  tests/upset/sg13g2_slgcp_1.sv tests/upset/sg13g2_ties.sv "${models[@]}" $rtl $sources "$out/enable_monitor.sv" \
   > "$out/compile.log" 2>&1
 status=$?
 missing=$(grep -oE "Can't find definition of '[^']*'[^:]*" "$out/compile.log" | sort -u)

@@ -36,7 +36,7 @@ verilator --cc --exe --main --timing --build -j "${UPSET_JOBS:-4}" --top-module 
   --timescale 1ns/1ps --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= -GREQ_ENTRIES="${REQ_ENTRIES:-16}" \
   --output-split-cfuncs 1000 -Wno-fatal \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  tests/upset/sg13g2_slgcp_1.sv "${models[@]}" $rtl "${bench[@]}" tests/upset/upset_tb.sv \
+  tests/upset/sg13g2_slgcp_1.sv tests/upset/sg13g2_ties.sv "${models[@]}" $rtl "${bench[@]}" tests/upset/upset_tb.sv \
   > "$out/compile.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/Vupset_tb" ]; then
   grep -E '%Error|error:' "$out/compile.log" | head -10
