@@ -17,6 +17,7 @@ SYNTH_NETLIST = $(OUT_DIR)/1_synth.v
 SYNTH_UNITS = $(REPORT_DIR)/1_synth_units.json
 FLOORPLAN_DB = $(OUT_DIR)/2_floorplan.odb
 PDN_DB = $(OUT_DIR)/3_pdn.odb
+SPARES_DB = $(OUT_DIR)/3_spares.odb
 GPLACE_DB = $(OUT_DIR)/4_gplace.odb
 SCAN_DB = $(OUT_DIR)/5_scan.odb
 DPLACE_DB = $(OUT_DIR)/6_dplace.odb
@@ -27,12 +28,13 @@ OPENROAD_INPUTS = flow/common.tcl $(TECH) constraints/func.sdc
 TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 OPENROAD = openroad -no_init -exit
 
-.PHONY: synth floorplan pdn gplace scan dplace place check-floorplan clean FORCE
+.PHONY: synth floorplan pdn spares gplace scan dplace place check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
+spares: $(SPARES_DB)
 gplace: $(GPLACE_DB)
 scan: $(SCAN_DB)
 dplace: $(DPLACE_DB)
@@ -80,8 +82,17 @@ $(HASH_DIR)/pdn.md5: $(FLOORPLAN_DB) FORCE
 $(PDN_DB): $(HASH_DIR)/pdn.md5
 	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
 
-$(HASH_DIR)/gplace.md5: $(PDN_DB) FORCE
-	$(call hash,$(PDN_DB) flow/gplace.tcl $(OPENROAD_INPUTS))
+# Spare islands and the metal revision's tie pairs, fixed before global
+# placement (doc/floorplan.rst, Spare islands)
+$(HASH_DIR)/spares.md5: $(PDN_DB) FORCE
+	$(call hash,$(PDN_DB) flow/spares.tcl $(OPENROAD_INPUTS))
+
+$(SPARES_DB): $(HASH_DIR)/spares.md5
+	$(call run,$(OPENROAD) flow/spares.tcl,3_spares)
+	@cat $(REPORT_DIR)/3_spares.txt
+
+$(HASH_DIR)/gplace.md5: $(SPARES_DB) FORCE
+	$(call hash,$(SPARES_DB) flow/gplace.tcl $(OPENROAD_INPUTS))
 
 $(GPLACE_DB): $(HASH_DIR)/gplace.md5
 	$(call run,$(OPENROAD) flow/gplace.tcl,4_gplace)
@@ -128,6 +139,22 @@ check-floorplan: $(DPLACE_DB)
 	done; \
 	exit $$status
 
+# The constraint reader takes the spare flip-flops' tied clock pins, and must
+# still stop on a functional flip-flop without a clock.
+.PHONY: check-constraints-reader
+check-constraints-reader: $(SPARES_DB)
+	@CHECK_DB=$(SPARES_DB) $(OPENROAD) tests/constraints_reader.tcl > $(LOG_DIR)/check_constraints_reader.log 2>&1 || \
+	  { grep -v '^  ' $(LOG_DIR)/check_constraints_reader.log | tail -5; exit 1; }
+	@tail -1 $(LOG_DIR)/check_constraints_reader.log
+	@for case in tests/cases/constraints_*.tcl; do \
+	  log=$(LOG_DIR)/check_$$(basename $$case .tcl).log; \
+	  if CHECK_DB=$(SPARES_DB) CHECK_CASE=$$case $(OPENROAD) tests/constraints_reader.tcl > $$log 2>&1 || \
+	    ! grep -q '^Error: .*constraints: check_setup is not clean' $$log; then \
+	    echo "$$case: not caught"; tail -5 $$log; exit 1; \
+	  fi; \
+	  grep '^case:\|^Warning: There' $$log | sed "s|^|$$case: |"; \
+	done
+
 clean:
 	rm -rf $(OUT_DIR)
 
@@ -144,18 +171,20 @@ signoff-early: $(DPLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(DPLACE_DB) --out $(OUT_DIR)/signoff_early
 
 # The README's test command: bench, mutants and coverage, the write-buffer
-# upset check, the register write held in core reset, the flow through
-# placement with its own checks, the floorplan check and the early sign-off.
-ci: signoff-function check-upset-case check-core-reset-write-case place check-floorplan signoff-early
+# upset check, the register write held in core reset, the constraint
+# reader's case, the flow through placement with its own checks, the
+# floorplan and spare checks and the early sign-off.
+ci: signoff-function check-upset-case check-core-reset-write-case check-constraints-reader place check-floorplan check-spares-placed signoff-early
 include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
 include flow/power.mk
+include flow/spares.mk
 
 # From synthesis to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_PARTS = route check-droute-routing check-eco-clean-case equiv-release-1.1 power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case
+SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case equiv-release-1.2 equiv-release-1.1 power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case
 
 .PHONY: signoff
 signoff:
@@ -193,31 +222,37 @@ worst-hold:
 	@test -s $(REPORT_DIR)/worst_hold_fast.tsv || { echo "worst-hold: no hold slack in $(HOLD_TABLE)"; exit 1; }
 	@cat $(REPORT_DIR)/worst_hold_fast.tsv
 
-# Proof against release 1.1: the final netlist of this build against the
-# synthesized netlist of fb50cad, which make builds here from that commit's
-# files. Nothing may be left unproved in points.txt.
-RELEASE_1_1 = fb50cad
-RELEASE_1_1_DIR = $(BUILD_DIR)/release_1_1
-RELEASE_1_1_NETLIST = $(RELEASE_1_1_DIR)/$(DESIGN)/1_synth.v
-RELEASE_1_1_EQUIV = $(OUT_DIR)/signoff_equiv_release_1_1
+# Proofs against earlier releases: the final netlist of this build against
+# the synthesized netlist of a release's commit, which make builds here
+# from that commit's files. Nothing may be left unproved in points.txt.
 EQUIV_DB ?= $(FINAL_DB)
 
-.PHONY: release-1.1-synth equiv-release-1.1
-release-1.1-synth: $(RELEASE_1_1_NETLIST)
+define release_proof
+RELEASE_$(1)_DIR = $$(BUILD_DIR)/release_$(1)
+RELEASE_$(1)_NETLIST = $$(RELEASE_$(1)_DIR)/$$(DESIGN)/1_synth.v
+RELEASE_$(1)_EQUIV = $$(OUT_DIR)/signoff_equiv_release_$(1)
 
-$(RELEASE_1_1_NETLIST):
-	rm -rf $(RELEASE_1_1_DIR)
-	mkdir -p $(RELEASE_1_1_DIR)/source
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/source
-	$(MAKE) -C $(RELEASE_1_1_DIR)/source synth BUILD_DIR=$(abspath $(RELEASE_1_1_DIR)) REQ_ENTRIES=16
+.PHONY: release-$(2)-synth equiv-release-$(2)
+release-$(2)-synth: $$(RELEASE_$(1)_NETLIST)
 
-equiv-release-1.1: $(RELEASE_1_1_NETLIST) $(EQUIV_DB)
-	signoff run $(SIGNOFF_CONFIG) -D synth_netlist=$(RELEASE_1_1_NETLIST) -D final_odb=$(EQUIV_DB) \
-	  --only equiv --out $(RELEASE_1_1_EQUIV)
-	@test -f $(RELEASE_1_1_EQUIV)/equiv/points.txt || { echo "equiv-release-1.1: no points.txt"; exit 1; }
-	@test ! -s $(RELEASE_1_1_EQUIV)/equiv/points.txt || { echo "equiv-release-1.1: unproved points"; \
-	  head -20 $(RELEASE_1_1_EQUIV)/equiv/points.txt; exit 1; }
-	@echo "equiv-release-1.1: every point proved against $(RELEASE_1_1)"
+$$(RELEASE_$(1)_NETLIST):
+	rm -rf $$(RELEASE_$(1)_DIR)
+	mkdir -p $$(RELEASE_$(1)_DIR)/source
+	git archive $(3) | tar -x -C $$(RELEASE_$(1)_DIR)/source
+	$$(MAKE) -C $$(RELEASE_$(1)_DIR)/source synth BUILD_DIR=$$(abspath $$(RELEASE_$(1)_DIR)) REQ_ENTRIES=16
+
+equiv-release-$(2): $$(RELEASE_$(1)_NETLIST) $$(EQUIV_DB)
+	signoff run $$(SIGNOFF_CONFIG) -D synth_netlist=$$(RELEASE_$(1)_NETLIST) -D final_odb=$$(EQUIV_DB) \
+	  --only equiv --out $$(RELEASE_$(1)_EQUIV)
+	@test -f $$(RELEASE_$(1)_EQUIV)/equiv/points.txt || { echo "equiv-release-$(2): no points.txt"; exit 1; }
+	@test ! -s $$(RELEASE_$(1)_EQUIV)/equiv/points.txt || { echo "equiv-release-$(2): unproved points"; \
+	  head -20 $$(RELEASE_$(1)_EQUIV)/equiv/points.txt; exit 1; }
+	@echo "equiv-release-$(2): every point proved against $(3)"
+endef
+
+# release 1.1 (clock tree without gating) and release 1.2 (bank clock gates)
+$(eval $(call release_proof,1_1,1.1,fb50cad))
+$(eval $(call release_proof,1_2,1.2,53e2a76))
 
 # cell area against free row area in each band, at global and at detailed
 # placement

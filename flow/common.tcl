@@ -24,9 +24,43 @@ proc read_checked_constraints {roles sdc_files} {
   utl::teeStringBegin
   check_setup -verbose
   set text [string trim [utl::teeStringEnd]]
+  set text [string trim [without_spare_clocks $text]]
   if {$text ne ""} {
     error "constraints: check_setup is not clean for $sdc_files"
   }
+}
+
+# The spare flip-flops' clock pins are tied low, so check_setup lists them
+# as unclocked register pins. The list is taken out of its report only
+# when every pin in it is the clock pin of a spare flip-flop; any other
+# unclocked pin leaves the whole list in, and the reader stops.
+proc without_spare_clocks {text} {
+  set lines [split $text \n]
+  set kept {}
+  set index 0
+  while {$index < [llength $lines]} {
+    set line [lindex $lines $index]
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+      set pins [lrange $lines [expr {$index + 1}] [expr {$index + $count}]]
+      set spares 0
+      foreach pin $pins {
+        set pin [string trim $pin]
+        if {[string match $::spare_pattern $pin] && [regexp {^[^/]+/CLK$} $pin]} {
+          set inst [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+          if {$inst ne "NULL" && [[$inst getMaster] getName] eq $::scan_flop} {
+            incr spares
+          }
+        }
+      }
+      if {[llength $pins] == $count && $spares == $count} {
+        incr index [expr {$count + 1}]
+        continue
+      }
+    }
+    lappend kept $line
+    incr index
+  }
+  return [join $kept \n]
 }
 
 proc microns {dbu} {

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $out_dir/3_pdn.odb
+read_db $out_dir/3_spares.odb
 read_kit_libs slow
 read_checked_constraints slow $func_sdc
 set_kit_rc

@@ -35,11 +35,13 @@ proc driver_master {net} {
 }
 
 # flops by clock domain
+# The spare flip-flops stay out of the chains.
 set flops {}
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} continue
+  if {[string match $spare_pattern [$inst getName]]} continue
   if {![string match [regsub {_\d+$} $scan_flop _*] $master]} {
     error "scan: [$inst getName] is a $master, not a size of $scan_flop"
   }
@@ -174,10 +176,14 @@ close $report
 puts [exec cat $report_dir/5_scan.txt]
 
 # ties
+# The spare islands' ties and both cells of each metal revision pair are
+# dont_touch, which tie repair leaves alone, and the clean-up of unloaded
+# ties skips them: the unconnected cell of a pair has no load by design.
 foreach tie [list [lindex $tie_high 0]/[lindex $tie_high 1] [lindex $tie_low 0]/[lindex $tie_low 1]] {
   repair_tie_fanout $tie
 }
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [string match $spare_pattern [$inst getName]]} continue
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     set net [[lindex [$inst getITerms] end] getNet]
     foreach iterm [$inst getITerms] {

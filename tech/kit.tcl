@@ -51,6 +51,10 @@ set repair_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set scan_flop sg13g2_sdfrbp_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+# Every spare cell and its island's tie nets have names that this pattern
+# matches and no functional cell or net does. The scan stage, the scan
+# checks and the tie clean-up leave them out.
+set spare_pattern spare_*
 set site CoreSite
 
 # routing layers

@@ -409,10 +409,16 @@ proc first_stage {inst} {
   return [expr {$kind eq "port" || ($kind eq "pin" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]])}]
 }
 
+# the spare flip-flops stay out of the chains
 set flops {}
+set spare_flops {}
 foreach inst $cells {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+    if {[string match $spare_pattern [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
+      lappend flops $inst
+    }
   }
 }
 set chained [dict create]
@@ -462,6 +468,14 @@ foreach inst $flops {
   }
 }
 check "scan enable" [expr {$unscanned == 0}] "$unscanned flops without scan_en"
+set stitched {}
+foreach inst $spare_flops {
+  if {[dict exists $chained [$inst getName]] || [source_of [[$inst findITerm SCE] getNet]] eq {port scan_en}} {
+    lappend stitched [$inst getName]
+  }
+}
+check "spare flops unchained" [expr {[llength $spare_flops] > 0 && [llength $stitched] == 0}] \
+  "[llength $spare_flops] spare flops, [llength $stitched] in a chain or on scan_en ([lindex $stitched 0])"
 
 # routing layers
 check "signal layers" [expr {$signal_layers eq "Metal1-Metal5" && $clock_layers eq "Metal1-Metal5"}] "$signal_layers, $clock_layers"
