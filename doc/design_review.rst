@@ -11,7 +11,11 @@ The plan of release 1.2, clock gates for the register banks, was reviewed
 by reading before the RTL changed. Its findings are RV12-1 to RV12-5, and
 the findings carried over from release 1.1's layout are R11-1 to R11-4.
 Bench runs are named by their plusargs. The last column gives the state
-of that coverage in the current tree.
+of that coverage in the current tree, which is one of open, passes or
+accepted. Open means that the finding is not yet met or not yet covered.
+Passes means that the named test, check or run covers it and passes on
+the current tree. Accepted means that the finding is left as it is, with
+the reason in the row.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +34,10 @@ of that coverage in the current tree.
      - Each ready drives its own output register's load enable, with a
        two-entry skid buffer behind it. The north-pin to south-register
        paths are budgeted.
-     - ``test=ready``; placed timing of the ready paths
-     - bench passes; placed timing not met
+     - ``test=ready``; timing of the ready paths. The bench passes.
+       Placed timing was not met in the early layouts, and sign-off's
+       slack check passes on release 1.2 (signoff_r32, setup +0.260 ns).
+     - passes
    * - DR-02
      - Back-to-back reads of one way kept the single-port check-word bank
        busy in every cycle, so a write's check word waited and a later
@@ -67,8 +73,9 @@ of that coverage in the current tree.
      - ``reg_clk_en`` drives the gate's enable directly, and the gate's
        latch retimes it. The gating check is timed.
      - every bench run through its AXI master; gating check in sign-off
-       timing
-     - bench passes; gating check passes in sign-off (signoff_r20)
+       timing. The bench passes, and the gating check passes in sign-off
+       (signoff_r20).
+     - passes
    * - DR-06
      - ``reg_rst_n`` alone returned the check-region base to its reset
        value under traffic, so write-backs overwrote data lines.
@@ -107,8 +114,9 @@ of that coverage in the current tree.
      - moderate
      - Once a miss waits on a set, no new request pins that set's least
        recently used way.
-     - ``test=misses``; message model
-     - passes; the model does not check liveness
+     - ``test=misses``; message model. The model does not check
+       liveness.
+     - passes
    * - DR-11
      - Above 32 entries one direction cannot hold full rate, because each
        buffer has 32 line slots.
@@ -116,34 +124,38 @@ of that coverage in the current tree.
      - The interface states the bound, and 32 entries is preferred. At
        the 16 entries in use, each kind keeps a quarter of the table in
        reserve instead of a fixed half, so reads may hold 12 entries.
-     - ``test=workload``
-     - passes: 1.000 read beats a cycle at 16 entries (commit 45048c6)
+     - ``test=workload``. It passes with 1.000 read beats a cycle at 16
+       entries (commit 45048c6).
+     - passes
    * - DR-12
      - With ``u_cword_0`` and ``u_cpar_0`` side by side, channel C1 of row
        M1 was closed on its north side.
      - serious
      - ``u_cword_0`` is placed flush west so that about 120 um of C1 stays
        open, and ``u_cpar_0`` is placed east of C2.
-     - floorplan check in CI; global-route congestion
-     - floorplan check passes; global route without overflow with the
-       Metal2 reserve at 0.5 (route_r20)
+     - floorplan check in CI; global-route congestion. The floorplan
+       check passes, and global route is without overflow with the Metal2
+       reserve at 0.5 (route_r20).
+     - passes
    * - DR-13
      - A 20 um south pin strip gave too few tracks for the pins under
        ``u_wbuf_lo`` to reach a channel.
      - moderate
      - The pin strip is about 45 um deep.
-     - global-route overflow of the first routed run
-     - passes: no overflow in route_r20 (1,440 overflowed edges in
-       groute_r8)
+     - global-route overflow of the first routed run. It passes with no
+       overflow in route_r20 (1,440 overflowed edges in groute_r8).
+     - passes
    * - DR-14
      - The cycle budget left out scan setup and the clock derates, so a
        path built to 6.30 ns of cell delay missed by about 0.7 ns.
      - moderate
      - 5.9 ns of underated cell delay within a band and 5.7 ns between
        bands.
-     - placed slow-corner timing with scan flip-flops
-     - open: +0.008 ns after the tree (route_r20), routed -1.897 ns in
-       sign-off (signoff_r20)
+     - placed slow-corner timing with scan flip-flops. Timing was
+       +0.008 ns after the tree (route_r20) and -1.897 ns routed in
+       sign-off (signoff_r20). The routed ECO stages closed it, and
+       sign-off reads +0.260 ns on release 1.2 (signoff_r32).
+     - passes
    * - DR-15
      - Scan replacement after the power grid crashes on this kit, and
        placement never saw the larger flip-flops.
@@ -157,9 +169,10 @@ of that coverage in the current tree.
        transition.
      - moderate
      - Hold padding at the macro inputs is sized for 1.2 ns.
-     - fast and slow hold after the clock tree and after routing
-     - met: routed hold +0.107 ns slow and +0.018 ns fast (route_r20), and
-       hold passes in sign-off (signoff_r20)
+     - fast and slow hold after the clock tree and after routing. Routed
+       hold is met with +0.107 ns slow and +0.018 ns fast (route_r20), and
+       hold passes in sign-off (signoff_r20).
+     - passes
    * - DR-17
      - A full-line write of line L, or a merged partial write, issued
        behind an older read of L while the check line stays resident. Its
@@ -171,8 +184,10 @@ of that coverage in the current tree.
        eight beats. A merged partial write is issued as a full-line write
        under the same rule. The message model holds the rule and the
        check-word contents.
-     - ``test=order``; message model
-     - passes: full-line and partial writes behind an issued read at gaps of 0 to 4 cycles and behind a held ``sch_cmd``
+     - ``test=order``; message model. It passes with full-line and
+       partial writes behind an issued read at gaps of 0 to 4 cycles and
+       behind a held ``sch_cmd``.
+     - passes
    * - DR-18
      - Two partial writes to one beat whose old value is uncorrectable in
        DRAM. The second took its old beat from the first's slot or the
@@ -184,8 +199,10 @@ of that coverage in the current tree.
        until the first has issued, and then reads the line from DRAM,
        whose beat carries the poisoned check byte. A poisoned beat is
        stored with an all-zero strobe field.
-     - ``test=errors``; pipeline model
-     - passes: the two writes in one chain, with the second behind a held ``sch_cmd``, and after the first reached DRAM
+     - ``test=errors``; pipeline model. It passes with the two writes in
+       one chain, with the second behind a held ``sch_cmd``, and after the
+       first reached DRAM.
+     - passes
    * - DR-19
      - Check-line fills keep a bank busy for 8 cycles, or 16 back to
        back, while full-line writes finish a check word every 8 cycles, so
@@ -197,8 +214,9 @@ of that coverage in the current tree.
        because the miss engine handles one miss at a time. The bank
        occupancy with fills and write-backs is stated in the
        microarchitecture.
-     - ``test=misses``
-     - passes: fills into way 0 swept over 0 to 30 cycles against three full-line writes to way 0
+     - ``test=misses``. It passes with fills into way 0 swept over 0 to
+       30 cycles against three full-line writes to way 0.
+     - passes
    * - DR-20
      - With only ``rst_n`` asserted, the AXI4-Lite slave accepted a write
        of ``CHECK_BASE`` whose ``core_clk`` flip-flop the core reset held,
@@ -207,8 +225,9 @@ of that coverage in the current tree.
      - Fixed. ``axi_awready`` and ``axi_wready`` are also reset by a copy
        of the core reset synchronized to ``reg_clk``, so a write waits
        until the release and is accepted at most 8 core cycles after it.
-     - ``test=reset_core``
-     - passes; on the RTL before the fix the write was taken during the reset and lost
+     - ``test=reset_core``. On the RTL before the fix the write was taken
+       during the reset and lost.
+     - passes
    * - DR-21
      - A single upset in ``u_wbuf_par`` cleared the strobe of a waiting
        partial write. The merge selected the old byte and its parity under
@@ -218,8 +237,9 @@ of that coverage in the current tree.
      - Fixed. Each byte's parity is stored XOR its strobe, and the port-B
        check compares data, strobe and parity together, so a flipped
        strobe raises ``alarm_memory``.
-     - ``make upset`` (the testbench cannot reach the macro's bits)
-     - passes (cases a, b and e failed on the RTL before the fix)
+     - ``make upset`` (the testbench cannot reach the macro's bits).
+       Cases a, b and e failed on the RTL before the fix.
+     - passes
 
 Floorplan change of route_r24
 -----------------------------
@@ -266,16 +286,17 @@ global routing of the new one.
        band A by 79.38 um and left it at 28.1% against 47.2% in band B at
        global placement (bands_r30).
      - floorplan check ``band heights`` and ``units in bands``, with two
-       bad cases; bands_r30b
-     - passes (bands_r30b)
+       bad cases; bands_r30b. It passes in bands_r30b.
+     - passes
    * - DR-24
      - The power grid reports three more missing Metal5 to TopMetal1 vias
        at the east edge, two in the height of ``u_cpar_0``, as it does
        beside ``u_wbuf_hi`` and ``u_rbuf_hi``.
      - low
      - None; ``check_power_grid`` is clean.
-     - sign-off grid, drc and ir of route_r24
-     - passes (signoff_r24)
+     - sign-off grid, drc and ir of route_r24. They pass in
+       signoff_r24.
+     - accepted
    * - DR-25
      - The address and enable nets of the check-line cache now reach from
        ``u_cword_0`` at the west edge to ``u_cpar_0`` at the east edge, and
@@ -284,9 +305,10 @@ global routing of the new one.
      - low
      - None at placement: setup into ``u_cpar_0`` has 1.51 ns (1.38 ns
        before) and its output path 0.62 ns, as before.
-     - clock skew and routed timing of route_r24
-     - passes: skew 0.262 ns slow, no path to ``u_cpar_0`` among the
-       failing ones (route_r24, signoff_r24)
+     - clock skew and routed timing of route_r24. They pass with skew
+       0.262 ns slow and no path to ``u_cpar_0`` among the failing ones
+       (route_r24, signoff_r24).
+     - accepted
    * - R11-1
      - The main detailed-route pass of route_r28 left 18 shorts and 93
        spacing faults beside the trunk's via stacks below Metal4, with no
@@ -299,18 +321,21 @@ global routing of the new one.
        with blockages of the stacks' size. The clean-up pass stays as a
        stage that must change nothing and stops if it does.
      - ``make check-droute-routing`` (sign-off's routing check on the
-       main pass's database); ``make check-eco-clean-case``; trunk_r30
-     - passes on release 1.1's global route (trunk_r30: 0 shorts, 0
-       spacing faults); passes on route_r30 with the gates (main pass, 489 trunk nets)
-       and on the release build route_r33 (main pass, 859 trunk nets;
-       the clean-up pass found 0 markers and changed 0 wires)
+       main pass's database); ``make check-eco-clean-case``; trunk_r30.
+       It passes on release 1.1's global route in trunk_r30, with 0 shorts
+       and 0 spacing faults. It passes on route_r30 with the gates (main
+       pass, 489 trunk nets) and on the release build route_r33 (main
+       pass, 859 trunk nets), where the clean-up pass found 0 markers and
+       changed 0 wires.
+     - passes
    * - R11-2
      - The band areas are typed into the floorplan script, and clock
        gating moves each unit's area.
      - moderate
      - Fixed as DR-23.
-     - floorplan check with its bad cases; bands_r30b
-     - passes (bands_r30b)
+     - floorplan check with its bad cases; bands_r30b. It passes in
+       bands_r30b.
+     - passes
    * - R11-3
      - The bands are not at equal density (DR-22), and the gates change
        each unit's area.
@@ -333,11 +358,12 @@ global routing of the new one.
      - moderate
      - Hold is repaired at the tree stage with 0.05 ns of margin at every
        corner, and the delay cells count against the area target.
-     - route_r30: sign-off's slack check on the final database
-     - passes on route_r30 (so_final_r30): hold +0.032 ns fast, +0.115
-       typical, +0.142 slow; cell area 897,232 um2 routed. Passes on
-       route_r32 (signoff_r32): hold +0.056 ns fast, +0.122 typical,
-       +0.166 slow; cell area 937,323 um2
+     - route_r30: sign-off's slack check on the final database. It
+       passes on route_r30 (so_final_r30) with hold +0.032 ns fast, +0.115
+       typical and +0.142 slow, and a cell area of 897,232 um2 routed. It
+       passes on route_r32 (signoff_r32) with hold +0.056 ns fast, +0.122
+       typical and +0.166 slow, and a cell area of 937,323 um2.
+     - passes
    * - RV12-1
      - A gate hung on a tap like a flip-flop adds its delay to every
        register behind it and unbalances the gated branches.
@@ -348,16 +374,18 @@ global routing of the new one.
        gate whose flops spread over more than 120 um (half perimeter) is
        cloned, one copy a cluster, because the placer spreads a lane's
        flops by their data and one gate cell cannot drive the wire.
-     - arrival figures of ``flow/backend_timing.tcl``; route_r30
-     - open: routed route_r30 has a register skew of 0.779 ns slow and
-       0.338 ns fast (flow's extraction), against bars of 0.523 and
-       0.234 ns; gated and free mean 1.487 and 1.406 ns slow. Without
-       the early leaves and with the capacitance bound of R12-1, the tree
-       stage of cts_r31 reads 0.441 and 0.219 ns, and routed route_r31
-       0.394 and 0.212 ns (flow's extraction), within the bars; both ends
-       are gated registers (``make arrival-ends``). Met on route_r31 and
-       on route_r32: 0.395 and 0.212 ns, same ends; met on the release
-       build route_r33, whose final database is route_r32's byte for byte
+     - arrival figures of ``flow/backend_timing.tcl``; route_r30. Routed
+       route_r30 has a register skew of 0.779 ns slow and 0.338 ns fast
+       (flow's extraction), against bars of 0.523 and 0.234 ns, and the
+       gated and free means are 1.487 and 1.406 ns slow. Without the early
+       leaves and with the capacitance bound of R12-1, the tree stage of
+       cts_r31 reads 0.441 and 0.219 ns, and routed route_r31 reads 0.394
+       and 0.212 ns (flow's extraction), within the bars. Both ends are
+       gated registers (``make arrival-ends``). The bars are met on
+       route_r31 and on route_r32, with 0.395 and 0.212 ns and the same
+       ends. They are met on the release build route_r33, whose final
+       database is route_r32's byte for byte.
+     - passes
    * - RV12-2
      - A gate enable that misses one load condition is proved equal to
        the new RTL and may pass the bench.
@@ -365,11 +393,12 @@ global routing of the new one.
      - Release 1.2 is proved equal to release 1.1 by sign-off's equiv
        against fb50cad's synthesized netlist, which make builds from that
        commit (``make equiv-release-1.1``).
-     - ``make equiv-release-1.1``
-     - passes on route_r30's tree-stage and final databases: 7,155
-       registers, their clocks and resets, 228 outputs and 2,336 macro
-       inputs, nothing unproved. Passes on the release build route_r33's
-       final database in its ``make signoff``: every point proved
+     - ``make equiv-release-1.1``. It passes on route_r30's tree-stage
+       and final databases, where 7,155 registers, their clocks and
+       resets, 228 outputs and 2,336 macro inputs are proved with nothing
+       unproved. It passes on the release build route_r33's final
+       database in its ``make signoff``, where every point is proved.
+     - passes
    * - RV12-3
      - The gate cell cannot drive a trunk net, so a gate that drives leaf
        buffers needs a buffer and adds trunk nets and via stacks.
@@ -379,16 +408,17 @@ global routing of the new one.
        ``trunk_gate_drives_buffer``).
      - route_r30: 549 gates and 347 clones, 896 gate output (leaf) nets,
        246 trunk nets feeding gates, 489 trunk and 1,431 leaf nets in all
-       (287 and 942 in route_r28), global-route overflow 0
-     - passes on route_r30's final database: 0 of 4,228 trunk segments
-       failed, the gate case caught
+       (287 and 942 in route_r28), global-route overflow 0. It passes on
+       route_r30's final database, where 0 of 4,228 trunk segments failed
+       and the gate case was caught.
+     - passes
    * - RV12-4
      - Holding the via stacks as fixed wire cannot protect them, since the
        router moves other wires into fixed wire.
      - moderate
      - The stacks are held as special wiring with blockages (R11-1).
-     - ``make check-droute-routing``
-     - as R11-1
+     - ``make check-droute-routing``. It passes as R11-1 does.
+     - passes
    * - RV12-5
      - A power bar set before any measurement may be out of reach, and a
        gate on a narrow or busy bank costs more than it saves.
@@ -397,10 +427,13 @@ global routing of the new one.
        (power_r28), with an idle figure from a variant of the sign-off
        configuration, and the saving of each bank estimated with the
        gate's own clock power.
-     - power_r28; sign-off power of the routed build
-     - estimate 60.3 mW (55.0 mW with each gate in place of a leaf
-       buffer); idle 65.244 mW on release 1.1; route_r30: 55.301 mW at the workload on the final database
-       (so_final_r30), 33.174 mW idle on the same database
+     - power_r28; sign-off power of the routed build. The estimate is
+       60.3 mW (55.0 mW with each gate in place of a leaf buffer), and
+       idle is 65.244 mW on release 1.1. The final database of route_r30
+       draws 55.301 mW at the workload (so_final_r30) and 33.174 mW idle.
+       Release 1.2 draws 65.843 mW at the workload against the bar of
+       75.6 mW, and 43.497 mW idle (power_r32).
+     - passes
    * - R12-1
      - A drive-1 gate driving its lane's flip-flops, and the sg13g2_buf_1
        free leaves sized to arrive with the gates, give clock edges slower
@@ -412,14 +445,14 @@ global routing of the new one.
        estimated transition at the slow corner, a bound read against
        route_r30's routed typical transitions (runs/cts_r31.rst).
      - sign-off's ``clocks`` check on route_r30 (so_final_r30) and on
-       route_r31 (signoff_r31); tree-stage estimate of cts_r31
-     - passes on route_r31 (clocks 13 of 13 in signoff_r31) and on
-       route_r32 (signoff_r32, largest clock-pin transition 127.0 ps at
-       the typical corner), where
-       route_r30 read 249 ps at the typical corner against at most
-       150 ps, 2,909 of 7,155 register clock pins over. The extra gates
-       and trunk nets raise the clock tree's power from 15.387 to
-       25.534 mW at the workload
+       route_r31 (signoff_r31); tree-stage estimate of cts_r31. It passes
+       on route_r31 (clocks 13 of 13 in signoff_r31) and on route_r32
+       (signoff_r32, largest clock-pin transition 127.0 ps at the typical
+       corner), where route_r30 read 249 ps at the typical corner against
+       at most 150 ps, with 2,909 of 7,155 register clock pins over. The
+       extra gates and trunk nets raise the clock tree's power from 15.387
+       to 25.534 mW at the workload.
+     - passes
    * - R12-2
      - The ECO stage and the slew-fix stage look up the pins that timing
        reports over a limit by name in odb. Flat instance names with
@@ -433,11 +466,12 @@ global routing of the new one.
        stages stop on a pin that is neither a cell pin nor a port.
      - route_r31's slew-fix stage (stopped at 2b45852 and b79dc98,
        passed at 8c8af81); ``flow/eco.tcl`` on a copy of route_r31's
-       main-pass database
-     - fixed: the slew fix repaired 3 drivers on route_r31 and left no
-       pin over a limit; the ECO with the lookup sized 9 drivers and left
-       1 slow-corner slew pin where route_r31's ECO, without it, sized 8
-       and left 5. The ECO fix (7dbdadf) came after route_r31's ECO ran
+       main-pass database. The slew fix repaired 3 drivers on route_r31
+       and left no pin over a limit. The ECO with the lookup sized 9
+       drivers and left 1 slow-corner slew pin, where route_r31's ECO,
+       without it, sized 8 and left 5. The ECO fix (7dbdadf) came after
+       route_r31's ECO ran.
+     - passes
    * - R12-3
      - The tree stage's second splitting pass (R12-1) walked the gates in
        the order of a Tcl array keyed by the gates' odb handles, whose
@@ -451,11 +485,11 @@ global routing of the new one.
        but ``7_0_leaves.odb`` differed (same instances and places, other
        copy names and order); at b056656 the leaf stage and the upper tree
        stage, run twice on one placement at eight threads, gave the same
-       MD5
-     - fixed: route_r31 was built before the fix, so release 1.2's clean
-       builds have a tree of their own (same counts within 3 buffers);
-       route_r32 and route_r33, two clean builds of the fixed flow, gave
-       the same databases byte for byte
+       MD5. Route_r31 was built before the fix, so release 1.2's clean
+       builds have a tree of their own (same counts within 3 buffers).
+       Route_r32 and route_r33, two clean builds of the fixed flow, gave
+       the same databases byte for byte.
+     - passes
    * - R12-4
      - The slew-fix stage, the last ECO stage, stopped on any clock net
        that its changes touched. With the bank gates, a flip-flop that
@@ -468,10 +502,10 @@ global routing of the new one.
        may be routed again; a trunk net still stops the stage (53e2a76).
      - route_r32's slew fix after the move; the bad case
        ``tests/cases/eco_fix_trunk_touch.txt`` by hand on a copy of its
-       ``9_eco_clean.odb``
-     - fixed: route_r32's stage resized the two drivers, routed 9 nets
-       again (1 clock leaf net) and left no pin over a limit; the case
-       stopped the stage on the trunk net
+       ``9_eco_clean.odb``. Route_r32's stage resized the two drivers,
+       routed 9 nets again (1 clock leaf net) and left no pin over a
+       limit. The case stopped the stage on the trunk net
        ``clknet_3_7_0_clock_tap_b_east_1``. The release build route_r33
        ran the stage once, from a clean checkout, with the same pins and
-       the same database as route_r32
+       the same database as route_r32.
+     - passes

@@ -316,6 +316,111 @@ M2 as well were tried and dropped: global routing then kept overflow
 through all 50 extra iterations and gave up the trunk rule of the clock
 spine (groute_r13).
 
+Spare islands
+-------------
+
+From release 1.3 the base layers carry spare cells, so that a later fix
+can be made in Metal1 to Metal5 and their vias alone. A spare island is
+the same group of 24 cells everywhere:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 15
+
+   * - cell
+     - count
+     - area (um2)
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - 137.9
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - 58.1
+   * - ``sg13g2_inv_2``
+     - 2
+     - 14.5
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 36.3
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - 36.3
+   * - ``sg13g2_xor2_1``
+     - 2
+     - 29.0
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.3
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 14.5
+   * - island
+     - 24
+     - 357.4
+
+The cells of an island stand in two abutted rows about 47 um wide. The
+``spares`` stage places them after the power grid and before global
+placement, FIRM (FIXED in DEF) and ``dont_touch``, so the placer, the
+tree, repair, the ECO stages and the filler leave them in place and at
+their size. Every spare cell and its island's two tie nets are named
+``spare_NN_*`` (``spare_pattern`` in ``tech/kit.tcl``), which no cell or
+net of the design matches. Every input is tied to the island's own tie
+cells (``RESET_B`` of the flip-flops high, every other input low,
+including ``CLK``, ``SCE`` and ``SCD``), and every output is left open.
+The scan stage, the floorplan and scan check and the tie clean-up skip the
+pattern, so the spare flip-flops are in no chain.
+
+The islands lie on a staggered grid with a pitch of 190 um: rows 190 um
+apart from the middle of the south pin strip, points 380 um apart along a
+row, every other row offset by 190 um, columns centred on the core. Each
+point then has four neighbours 190 um away (Manhattan). An island that
+does not fit at its point takes the nearest free place within half a
+pitch in each direction. Macros and their halos, a strip of 40 um on
+either side of the clock spine (the trunk's channel in C2) and the rows
+that the tree stage reserves leave no room. Those rows are each rib row
+and the row above it, computed from the macro boxes as the tree stage
+computes them, and the three top rows, which hold the root buffer, the
+register clock gate and its buffer. The placement blockages of C1 and C2
+keep global placement out, not fixed cells, so islands may stand there.
+The stage then samples every row at 10 um steps and, while a sample lies
+more than 195 um from the nearest island cell (the 200 um bound less half
+a step), adds one island at the free place nearest to the furthest
+sample. All rows, macros and blockages are found by query.
+
+The stage writes every spare's place to ``reports/3_spares.tsv``, and
+``make check-spares`` (final database) and ``make check-spares-placed``
+(detailed placement) hold the layout to it: every island complete, each
+cell at its place and master, FIRM and ``dont_touch``, inputs on the
+island's tie nets, outputs open, the spare area between 1.5% and 2.5% of
+the logic cell area (final database only), and no logic cell centre more
+than 200 um from the nearest island cell. Eight bad cases must each fail
+it (a resized, a moved and a connected spare, a missing island, a cell
+too far, both cells of a revision pair connected, a lost revision cell
+and a spare stitched into a chain).
+
+A change that uses a spare flip-flop must route its clock from the
+nearest leaf net of its domain, disconnect ``CLK``, ``D`` and, where the
+change needs reset, ``RESET_B`` from the tie nets, and leave ``SCE`` and
+``SCD`` tied, since the spare is in no chain. The leaf nets are clustered
+to eight loads, so the clock must come from a leaf net with fewer, or
+from its own new leaf buffer made of the island's ``sg13g2_buf_4``.
+
+Metal revision
+--------------
+
+The low byte of ``ID`` is the metal revision, 0x00 in release 1.3. Each
+bit comes from its own pair of ``sg13g2_tiehi`` and ``sg13g2_tielo`` in
+``iecc_metal_revision``, of which only the cell that gives the bit's value
+is connected. The sixteen cells stand side by side in one row, bit 0 west
+and each bit's ``tiehi`` first, in the first free row below the top rows
+over the mean x of the ``axi_rdata`` pins, so they lie next to the
+register read logic. They are FIRM and ``dont_touch``, so tie repair and
+the tie clean-up of the scan stage leave both cells of every pair. A
+later revision moves a bit's connection to the other cell of its pair.
+
 Pins
 ----
 
@@ -539,6 +644,11 @@ unchanged reruns nothing.
      - ``flow/pdn.tcl``
      - ``3_pdn.odb``
      - supply connections and the power grid
+   * - ``spares``
+     - ``flow/spares.tcl``
+     - ``3_spares.odb``
+     - spare islands and the metal revision's tie pairs, fixed, with their
+       table (``reports/3_spares.tsv``)
    * - ``gplace``
      - ``flow/gplace.tcl``
      - ``4_gplace.odb``

@@ -242,17 +242,22 @@ The test command, which `.ci/run` calls on a clean checkout:
     make -j3 ci
 
 It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,coverage`,
-the write-buffer upset check and the core-reset write check with their bad cases, the flow through detailed placement, which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, the floorplan and scan check with its bad cases, and
-`signoff run --early` on the placed database. With `-j3` the function
+the write-buffer upset check and the core-reset write check with their
+bad cases, the constraint reader's check of the spare flip-flops' tied
+clock pins with its bad case, the flow through detailed placement, which
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply, the floorplan and scan check and
+the spare-island check on the placed database, each with its bad cases,
+and `signoff run --early` on the placed database. With `-j3` the function
 checks run beside the flow; on a clean clone with an empty HOME this took
 13 min 33 s at commit 36fbf01 (8 flow threads, at nice 19 beside a
 release build).
 
-Other targets: `make synth floorplan pdn gplace scan dplace place` for the
-flow stages, `make cts groute droute eco finish route check-trunk check-clock-open pin-table` for the
-later stages, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
+Other targets: `make synth floorplan pdn spares gplace scan dplace place` for the
+flow stages, `make cts groute droute eco finish route check-trunk check-clock-open check-spares pin-table` for the
+later stages, `make spare-picture` for the picture of the spare islands,
+`make equiv-release-1.2 equiv-release-1.1` for the proofs against the
+earlier releases, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
 `make power-split power-idle bank-slack gating-estimate` for the power
 by owner and with no traffic (after a sign-off run), `make arrival-ends
 worst-hold clock-picture picture-routed` for the ends of the register
