@@ -466,8 +466,12 @@ share of its clock cells being free leaves; a row of gates sits in the
 pin strip along the south edge, and the trunk buffers of the spine run
 up the channel between the macros of rows M1 and S.
 
-The figures below are from route_r28 (commit 6a01c74), on its final
-database with extracted parasitics, one corner a session (``make route``,
+Release 1.1's tree
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 had no bank clock gates, and its tree hung two early leaves
+on the hit-select registers. Its figures are from route_r28 (commit
+6a01c74), on its final database with extracted parasitics, one corner a session (``make route``,
 ``10_timing_func_slow`` and ``10_timing_func_fast``): 7,080 registers on
 ``core_clk``, 75 on ``reg_clk`` and 16 macro clock pins, under 20 register
 taps, with 1,229 clock nets, 287 of them above the leaves. Latency is the

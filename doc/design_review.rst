@@ -10,6 +10,9 @@ the layout run that covers it.
 The plan of release 1.2, clock gates for the register banks, was reviewed
 by reading before the RTL changed. Its findings are RV12-1 to RV12-5, and
 the findings carried over from release 1.1's layout are R11-1 to R11-4.
+The plan of release 1.3, spare islands and a metal revision, was reviewed
+by reading before the flow changed. Its findings are RV13-1 to RV13-4, and
+those of the review of release 1.2 are R12-5 to R12-7.
 Bench runs are named by their plusargs. The last column gives the state
 of that coverage in the current tree, which is one of open, passes or
 accepted. Open means that the finding is not yet met or not yet covered.
@@ -508,4 +511,92 @@ global routing of the new one.
        ``clknet_3_7_0_clock_tap_b_east_1``. The release build route_r33
        ran the stage once, from a clean checkout, with the same pins and
        the same database as route_r32.
+     - passes
+   * - R12-5
+     - The clock tree document's section on latency and skew gave release
+       1.2's figures and then a table from route_r28 (commit 6a01c74)
+       without a heading that said so.
+     - minor
+     - The route_r28 table stands under a heading of its own for release
+       1.1's tree.
+     - doc/clock_tree.rst, Latency and skew
+     - passes
+   * - R12-6
+     - The state column of RV12-1 read "open" while its text said the bar
+       was met on route_r31 to route_r33.
+     - minor
+     - Every state is one of open, passes or accepted, and the evidence
+       stands in the column before it.
+     - this table
+     - passes
+   * - R12-7
+     - The gates split to 22 fF (R12-1) raised the routed power from
+       55.301 mW (route_r30) to 65.843 mW (route_r32), and the 857 tree
+       buffers draw 13.864 mW against 6.327 mW in release 1.1.
+     - moderate
+     - Not changed in release 1.3, whose tree is built as in release 1.2.
+       The spare flip-flops' clock pins are tied low, so they add no clock
+       load and their share of the power is their leakage and the tie
+       nets' (power table of release 1.3 in runs/power_r35.rst).
+     - ``make power-split`` on the release builds
+     - open
+   * - RV13-1
+     - The scan stage collects every register with ``all_registers
+       -cells``, which takes the spare flip-flops too. On a dont_touch
+       spare odb refuses to reconnect SCE, and without the mark the spares
+       are stitched, while the floorplan and scan check requires every
+       ``sg13g2_sdf*`` cell to be chained.
+     - serious
+     - One name pattern for every spare (``spare_pattern``, ``spare_*``),
+       skipped by the scan stage and both scan checks. The floorplan and
+       scan check requires every spare flip-flop to be out of the chains
+       and off ``scan_en``.
+     - scan stage and floorplan and scan check on the placed database with
+       the islands; the case ``floorplan_spare_stitched`` (a spare at the
+       end of chain 0), which fails "spare flops unchained", "every flop
+       chained" and "eight chains"; ``spares_scan_stitched`` of
+       ``make check-spares``. The stage stitched 8 chains of 7,155
+       flip-flops on route_r34, and the check passed with its cases.
+     - passes
+   * - RV13-2
+     - The scan stage runs ``repair_tie_fanout`` and then destroys every
+       tie cell without a load, which would take the unconnected cell of
+       every revision pair, and tie repair would replace the connected
+       ones.
+     - serious
+     - The pairs and the islands' ties are FIRM and dont_touch, which tie
+       repair leaves alone, and the clean-up skips dont_touch ties and the
+       spare pattern.
+     - ``make check-spares-placed`` and ``make check-spares`` (revision
+       pairs present, fixed, abutting and one connected, revision equal to
+       the RTL's), with the cases ``spares_revision_lost`` and
+       ``spares_revision_both``. On route_r34's placed database all eight
+       pairs are in place and give 0x00.
+     - passes
+   * - RV13-3
+     - A tied clock pin is reported unclocked by ``check_setup``, on which
+       the flow's constraint reader stops; a pin on ``clk`` would be moved
+       by the tree stage, which odb refuses on a dont_touch instance, and
+       would cost about 0.5 to 0.7 mW of clock power.
+     - serious
+     - Clock pins tied low. The reader takes the list of unclocked
+       register pins out of ``check_setup``'s report only when every pin
+       in it is the clock pin of a spare flip-flop.
+     - every stage's constraint check with the islands (route_r34 through
+       the tree); ``make check-constraints-reader`` with the case
+       ``constraints_functional_unclocked`` (one functional flip-flop
+       clocked from a spare tie net), which stops the reader with 119
+       unclocked pins
+     - passes
+   * - RV13-4
+     - The tree stage places rib buffers, taps and macro taps FIRM on the
+       rib rows and the row above each, and steps only past clock cells
+       placed before it, so an island there would overlap a tap.
+     - moderate
+     - The islands leave out each rib row and the row above it, computed
+       from the macro boxes as the tree stage computes them, and the three
+       top rows of the clock root.
+     - placement checks of the tree and route stages; the stage's table
+       of skipped points. The tree stage of route_r34 passed its placement
+       check with the islands.
      - passes
