@@ -439,6 +439,16 @@ not that of a named register as with the early leaves of release 1.1.
 route_r31, built before the fix of R12-3, had the same ends and figures
 within 8 ps.
 
+Release 1.3 builds the same tree on its own placement, with the spare
+islands fixed among the cells and their clock pins tied low, so no spare
+is a sink. On route_r35's final database (a16ac4e, flow's extraction)
+the ``core_clk`` registers see 1.316 to 1.712 ns at the slow corner
+(mean 1.478 ns) and 0.582 to 0.796 ns at the fast one (mean 0.660 ns),
+a register skew of 0.396 and 0.214 ns, port registers within 0.139 and
+0.068 ns of the mean, and a largest clock transition of 0.188 and
+0.125 ns. The tree has 3,195 clock nets, 865 of them trunk nets, and
+1,760 gates and copies.
+
 Power of the tree
 ~~~~~~~~~~~~~~~~~
 
@@ -457,9 +467,9 @@ tried.
 .. image:: clock_gates.png
 
 The picture (``make clock-picture``, ``flow/clock_places.tcl`` and
-``flow/clock_picture.py`` on route_r33's final database) shows where the
-1,785 bank clock gates (red), 555 leaf buffers (green) and 857 trunk
-buffers (blue) sit, each drawn as an 8 um square, with the macros in
+``flow/clock_picture.py`` on release 1.3's final database, route_r35)
+shows where the 1,760 bank clock gates (red), 570 leaf buffers (green)
+and 863 trunk buffers (blue) sit, each drawn as an 8 um square, with the macros in
 grey. North is at the top: band B, between rows N and M2, holds most of
 the gates; band A, between rows M1 and S, holds fewer cells, a larger
 share of its clock cells being free leaves; a row of gates sits in the

@@ -556,7 +556,8 @@ global routing of the new one.
        end of chain 0), which fails "spare flops unchained", "every flop
        chained" and "eight chains"; ``spares_scan_stitched`` of
        ``make check-spares``. The stage stitched 8 chains of 7,155
-       flip-flops on route_r34, and the check passed with its cases.
+       flip-flops on route_r34 and route_r35, and the checks passed with
+       their cases.
      - passes
    * - RV13-2
      - The scan stage runs ``repair_tie_fanout`` and then destroys every
@@ -570,8 +571,9 @@ global routing of the new one.
      - ``make check-spares-placed`` and ``make check-spares`` (revision
        pairs present, fixed, abutting and one connected, revision equal to
        the RTL's), with the cases ``spares_revision_lost`` and
-       ``spares_revision_both``. On route_r34's placed database all eight
-       pairs are in place and give 0x00.
+       ``spares_revision_both``. On route_r34's placed database and on
+       route_r35's placed and final databases all eight pairs are in place
+       and give 0x00, and both cases are caught.
      - passes
    * - RV13-3
      - A tied clock pin is reported unclocked by ``check_setup``, on which
@@ -583,7 +585,7 @@ global routing of the new one.
        register pins out of ``check_setup``'s report only when every pin
        in it is the clock pin of a spare flip-flop.
      - every stage's constraint check with the islands (route_r34 through
-       the tree); ``make check-constraints-reader`` with the case
+       the tree, route_r35 to GDS); ``make check-constraints-reader`` with the case
        ``constraints_functional_unclocked`` (one functional flip-flop
        clocked from a spare tie net), which stops the reader with 119
        unclocked pins
@@ -597,6 +599,9 @@ global routing of the new one.
        from the macro boxes as the tree stage computes them, and the three
        top rows of the clock root.
      - placement checks of the tree and route stages; the stage's table
-       of skipped points. The tree stage of route_r34 passed its placement
-       check with the islands.
+       of skipped points. The tree stages of route_r34 and route_r35 and
+       the route stages of route_r35 passed with the islands, and so did
+       sign-off's placement check on route_r35 (signoff_r35). No grid
+       point was skipped; the table lists each island's move from its
+       point.
      - passes

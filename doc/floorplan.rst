@@ -401,6 +401,17 @@ it (a resized, a moved and a connected spare, a missing island, a cell
 too far, both cells of a revision pair connected, a lost revision cell
 and a spare stitched into a chain).
 
+.. image:: spares.png
+
+The picture (``make spare-picture``, ``flow/spare_picture.py`` on the
+placed database of route_r35 and its ``3_spares.tsv``) shows the 59
+islands in red over the placed cells, the grid points as blue crosses and
+the revision pairs in green, north at the top. Of the 59 islands, 48 stand
+at or near their grid points (those inside a macro moved to its edge) and
+11 were added where the grid left rows more than 195 um from an island: at
+the east and west edges of the core, below the three top rows, at the
+east end of the pin strip and in channel C2 beside the spine. The spares take 21,088.8 um2 (1,416 cells).
+
 A change that uses a spare flip-flop must route its clock from the
 nearest leaf net of its domain, disconnect ``CLK``, ``D`` and, where the
 change needs reset, ``RESET_B`` from the tie nets, and leave ``SCE`` and

@@ -216,6 +216,39 @@ with that message. Runs that fail only for other reasons do not count. The
 model is compiled with ``OPT_FAST=-O0``, because Verilator inlines the
 bench's tasks into one long process that gcc takes hours to optimise.
 
+Spare islands and metal revision
+--------------------------------
+
+``tests/check_spares.tcl`` holds a database to the table that the spare
+stage writes (``reports/3_spares.tsv``). Every island must be complete,
+with each of its 24 cells present at its place, orientation and master,
+FIRM and ``dont_touch``, with supplies, with ``RESET_B`` on the island's
+high tie net and every other input on its low tie net, and with every
+output open. No instance may match the spare pattern without a row in
+the table. The spare area is reported as a share of the logic cells
+(every standard cell except fillers and spares), and on the final
+database it must lie between 1.5% and 2.5%. The largest distance from a
+logic cell centre to the nearest island cell centre (Manhattan) must be
+at most 200 um. The eight metal revision pairs must be present, FIRM,
+``dont_touch`` and abutted in one row, with exactly one cell of each
+pair driving a load, and the byte that the connections give must equal
+the low byte of ``ID_VALUE`` in ``rtl/iecc_registers.sv``. No spare
+flip-flop may be in a scan chain.
+
+``make check-spares-placed`` runs it on the placed database, in CI, and
+``make check-spares`` on the final database, in ``make signoff``. On
+route_r35 both pass: 59 islands, 1,416 cells and 21,088.8 um2 of spares,
+2.49% of 846,516 um2 of logic cells placed and 2.25% of 935,927 um2
+routed, with the largest distance 194.2 um placed and 195.2 um routed
+(``place15981`` near the west side of channel C2), and the revision
+0x00.
+
+The flow's constraint reader accepts unclocked register pins only when
+every one is a spare flip-flop's clock pin. ``make
+check-constraints-reader`` reads the functional constraints on the spare
+stage's database, where they must read clean, and then with its case,
+where they must stop the reader.
+
 Surviving mutants
 -----------------
 
@@ -383,6 +416,39 @@ RTL, or the simulation's plusargs, and must make its check fail.
        (``write_reset_n = reg_rst_n_reg``)
      - every run fails with ``AXI write accepted while the core domain is
        in reset`` at the power-on write
+   * - ``tests/cases/spares_resized.tcl``
+     - one spare ``sg13g2_nand2_1`` becomes a ``sg13g2_nand2_2``
+     - island cell masters, island contents
+   * - ``tests/cases/spares_moved.tcl``
+     - one spare moves by three sites
+     - island cells in place
+   * - ``tests/cases/spares_output_connected.tcl``
+     - a spare gate's output joins a functional net with loads
+     - spare outputs open
+   * - ``tests/cases/spares_island_missing.tcl``
+     - every cell of island 10 is removed
+     - island cells present, island contents, island tie drivers, spare
+       distance
+   * - ``tests/cases/spares_far.tcl``
+     - one logic cell moves to the north-west corner of ``u_cword_1``
+     - spare distance (290.3 um)
+   * - ``tests/cases/spares_revision_both.tcl``
+     - the unconnected cell of one revision pair drives its partner's
+       loads too
+     - revision pairs one connected, metal revision
+   * - ``tests/cases/spares_revision_lost.tcl``
+     - the unconnected cell of one revision pair is removed
+     - revision pairs present, revision pairs abutting
+   * - ``tests/cases/spares_scan_stitched.tcl``
+     - a spare flip-flop is stitched into a chain
+     - spare inputs tied, spare outputs open, spare flops unchained
+   * - ``tests/cases/floorplan_spare_stitched.tcl``
+     - a spare flip-flop is stitched in at the end of chain 0 (floorplan
+       and scan check)
+     - spare flops unchained, every flop chained, eight chains
+   * - ``tests/cases/constraints_functional_unclocked.tcl``
+     - one functional flip-flop is clocked from a spare tie net
+     - the constraint reader stops with 119 unclocked register pins
    * - ``tests/cases/enables_renamed_push.txt``
      - the write-data skid buffer's enable names ``wd_pushed`` in place of
        ``wd_push``

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """usage: flow/power_split.py INSTANCES_TSV PLACES_TSV [TOP_RTL]
 
-Flip-flops and macros are summed by unit, clock-tree cells apart by kind
+Flip-flops and macros are summed by unit, the spare islands' cells as one
+group, clock-tree cells apart by kind
 (clock gates, leaf buffers that clock flip-flops or macros, tree buffers
 that drive only clock cells), and every other cell by the row or band that
 holds its centre.
@@ -78,7 +79,10 @@ def main():
             name, cell, internal, switching, leakage, power = line.rstrip("\n").split("\t")
             figures = [float(internal), float(switching), float(power)]
             total += figures[2]
-            if "sdfrbp" in cell:
+            if name.startswith("spare_"):
+                key = ("spares", "spare islands")
+                target = units
+            elif "sdfrbp" in cell:
                 base = re.sub(r"\$_.*$", "", name)
                 if "." in base:
                     key = ("flip-flops", base.split(".")[0])

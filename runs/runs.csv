@@ -126,3 +126,8 @@ signoff_r32_record,2026-12-25,53e2a76,signoff,0.260,,0.056,0,0,937323,48154,53.4
 power_r32,2026-12-25,3074e0d,power,,,,,,,48154,,"power split by owner with the clock tree by kind on route_r32 against release 1.1: tree buffers 13.864 mW (857) against 6.327 (285), leaf buffers 7.337 (555) against 16.818 (942), gates 4.378 (1,786); idle 43.497 mW (signoff run of the idle variant on route_r32) against 65.244"
 views_r32,2026-12-25,53e2a76,views,,,,,,,48164,,"make views check-views NUM_THREADS=4 in route_r32's clone after its route: LEF 530 pins (528 signal); netlist 48164 cells; functional Liberty 1586 tables derated and shift Liberty 1588 at three corners, 515 of 528 ports with arcs (13 constant or unread); SDC of both modes at three corners, 527 ports with delays; both views cases caught (axi_araddr[2]: 1 port; reg_clk generated: 97 ports); make exit 0"
 route_r33,2026-12-25,53e2a76,signoff,0.260,,0.056,0,0,937323,48154,53.4,"release build: make signoff NUM_THREADS=8 once in a fresh clone of 53e2a76 with an empty build and home folder, nothing moved; every stage database, final.odb and final.def byte for byte route_r32's, GDS only header dates (476 records); all project checks pass with their cases; SIGNOFF PASS 29 checks, record 19 of 19; make exit 0; 3 h 32 min"
+route_r34,2026-12-25,2b594a7,droute,-0.024,-0.06,0.052,0,,943031,48450,,"working build of release 1.3 (tree 173e2a6 to 2b594a7): found the tied spare clocks stopping the constraint reader, the stitched-spare case on a dont_touch net, the revision rows' missing column and the spares' supplies skipped by global_connect after dont_touch; placed +0.121 ns, check_spares 18 of 18; stopped in the main route pass when route_r35 caught up; figures at the global route"
+route_r35,2026-12-25,a16ac4e,signoff,0.342,,0.055,0,0,957016,49463,54.0,"release build of 1.3: make signoff NUM_THREADS=8 once in a fresh clone with an empty build and home folder, nothing moved; every project check passes with its cases (check-spares 19 of 19, 59 islands, 21,088.8 um2, 2.25%, 195.2 um; equiv against 53e2a76 and fb50cad); sign-off 28 passed, record FAIL (cell area 957,016 against release 1.2's record 937,323 within 2%); make exit 2; 2 h 42 min; flow setup +0.220, skew 0.396/0.214 ns"
+signoff_r35,2026-12-25,c8e83e2,signoff,0.342,,0.055,,0,957016,49463,54.0,"record run at a16ac4e SIGNOFF PASS 28 (record written, c8e83e2); release run from the repository at c8e83e2 SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 66.092 mW, clock-pin transition 106.8 ps, IR 0.517/0.632 mV"
+views_r35,2026-12-25,a16ac4e,views,,,,,,,49473,,"make views check-views NUM_THREADS=4 in a second clone on a copy of route_r35's build folder: no stage rebuilt; LEF 530 pins; netlist 49473 cells; Liberty 1586/1588 tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
+power_r35,2026-12-25,a16ac4e,power,,,,,,,49463,,"release 1.2 and 1.3 side by side: 66.092 mW against 65.843 at the workload, 43.667 against 43.497 idle; spare islands under 0.5 uW (1,416 cells); leakage 0.014 mW in both"

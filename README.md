@@ -12,11 +12,54 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.2, run route_r33
+The picture shows the routed design of release 1.3, run route_r35
 (flow/picture.py, `make picture-routed`), north at the top: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
+
+**Release 1.3 is built and passes sign-off with the renewed record,
+but its clean `make signoff` did not give SIGNOFF PASS.** Release 1.3
+adds 59 spare islands and a metal revision field to the base layers of
+release 1.2, so that a later functional fix can be made in metal alone.
+One `make signoff NUM_THREADS=8` from a clean checkout of a16ac4e, with
+an empty build folder and an empty home folder (route_r35,
+runs/route_r35.rst), built the design to GDS, and every project check
+passed with its bad cases caught. Its sign-off step passed 28 checks and
+failed one, the record, because the committed record was still release
+1.2's and the spares add 2.25% of cell area where the record allows 2%,
+so make exited with status 2. The record was then renewed from that
+build's final database (c8e83e2), and `signoff run --release` from this
+repository on it gives SIGNOFF PASS, 30 checks, with the lock (3 of 3)
+and the record (19 of 19) (runs/signoff_r35.rst). A clean `make
+signoff` of a commit that holds the renewed record has not been run.
+`signoff/pending` is empty.
+
+The one RTL change of this release is `iecc_metal_revision`: the low
+byte of `ID` (still `0x1ECC_0100`) now comes from eight pairs of tie
+cells that synthesis keeps, one cell of each pair connected, so that a
+metal-only change can set the byte. The islands are added by the flow,
+not by the RTL, so they bring no function and no mutant into the RTL
+(doc/floorplan.rst, Spare islands and Metal revision;
+doc/integration.rst, Spare cells and metal revision). Release 1.2 still
+builds from 53e2a76 and keeps its section.
+
+| release 1.3 target | required | measured | commit, run |
+|---|---|---|---|
+| function | equiv against 53e2a76's netlist, nothing unproved; equiv and rtl pass | `make equiv-release-1.2`: every point proved (also against fb50cad); sign-off's equiv and rtl pass | a16ac4e, route_r35, signoff_r35 |
+| spare islands | every island complete on the final database; 1.5% to 2.5% of the cell area; no logic cell more than 200 um from an island | `make check-spares` 19 of 19 with 8 cases caught: 59 islands of 24 cells, 21,088.8 um2, 2.25% of 935,927 um2; largest distance 195.2 um | a16ac4e, route_r35 |
+| metal revision | eight tie pairs, 0x00, read back as `0x1ECC_0100` by the locked bench | eight pairs FIRM and abutted, connections give 0x00; bench 15 of 15 | a16ac4e, route_r35, signoff_r35 |
+| setup | not below +0.16 ns in sign-off, slow corner | +0.342 ns (release 1.2: +0.260) | a16ac4e, signoff_r35 |
+| hold, recovery, removal, clock gating | not negative at every corner | hold +0.055 ns fast, +0.116 typical, +0.134 slow; recovery +1.087 ns, removal +0.833 ns slow; ten worst hold paths in runs/signoff_r35.rst | a16ac4e, signoff_r35 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast (routed, flow's extraction) | 0.396 ns and 0.214 ns (release 1.2: 0.395 and 0.212) | a16ac4e, route_r35 |
+| power at the workload | at most 66.50 mW | 66.092 mW (release 1.2: 65.843); idle 43.667 mW (43.497); leakage 0.014 mW (0.014); spares under 0.5 uW | a16ac4e, signoff_r35, power_r35 |
+| standard-cell area | logic cells without spares at most 946,696 um2 | 935,927 um2 without the spares, 21,089 um2 of spares, 957,016 um2 in all; 54.0% of the core with the macros against the outline's 52% | a16ac4e, route_r35 |
+| outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.517 mV VDD, 0.632 mV VSS | a16ac4e, signoff_r35 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,038 segments; every part of `make signoff` passed with its cases | a16ac4e, route_r35 |
+| bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants, 20 of 20 in control; 99.648% of lines, 98.973% of branches; gate-level 24 of 24 | a16ac4e, signoff_r35 |
+| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | not met: the clean build's sign-off failed the stale record alone (28 passed), make exit 2; `--release` with the renewed record: SIGNOFF PASS, 30 checks | a16ac4e, route_r35; c8e83e2, signoff_r35 |
+
+## Targets and results of release 1.2
 
 **Release 1.2 is signed off.** One `make signoff NUM_THREADS=8` from a
 clean checkout of 53e2a76, with an empty build folder and an empty home
@@ -109,7 +152,9 @@ unread, and the integration document.
 
 **RTL freeze** is declared from commit 5a6a958 on. The RTL has changed
 once since, at commit 0a0967c, for the two faults of the second design
-review (DR-20 and DR-21). Release 1.1 changed no RTL.
+review (DR-20 and DR-21). Release 1.1 changed no RTL. Release 1.2
+changed it for the bank clock gates (from 512f46d), and release 1.3 for
+the metal revision (173e2a6).
 
 Closed since release 1.0:
 
@@ -139,6 +184,46 @@ figures of route_r28, as accepted findings.
 
 `make signoff` builds from synthesis to GDS, runs the project's own checks
 and then the whole sign-off run.
+
+## Release 1.3
+
+Release 1.3 is made from route_r35 with the flow, RTL and constraints of
+commit a16ac4e; its record is that of c8e83e2.
+
+| run | release 1.2 (53e2a76) | release 1.3 (a16ac4e) |
+|---|---|---|
+| `signoff run --record` | SIGNOFF PASS, 29 checks with the lock (signoff_r32) | SIGNOFF PASS, 28 checks, in a clone without the lock (signoff_r35) |
+| `make signoff` from a clean checkout | route_r33: SIGNOFF PASS, record 19 of 19, make exits 0 | route_r35: 28 passed, record failed (release 1.2's record), every project check with its cases, make exits 2 |
+| `signoff run --release` from this repository | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 (c8e83e2) |
+| setup / hold, sign-off (ns) | +0.260 / +0.056 | +0.342 / +0.055 |
+| power at the workload / idle (mW) | 65.843 / 43.497 | 66.092 / 43.667 |
+| cell area (um2) | 937,323 | 935,927 without the spares, 957,016 with them |
+| trunk report, final database | 0 of 7,092 | 0 of 7,038 |
+
+The spare stage (`make spares`, flow/spares.tcl) places the islands on a
+staggered grid of 190 um pitch and adds islands where the grid leaves
+rows more than 195 um from one, all FIRM and dont_touch before global
+placement, and places the revision pairs over the `axi_rdata` pins.
+The scan stage, the tie clean-up and the scan checks skip the spares, and
+the constraint reader accepts unclocked register pins only when all of
+them are spare clock pins (`make check-constraints-reader`, with its
+case). The working build route_r34 found two faults of the first spare
+stage through `make check-spares` before the release build: the table's
+revision rows lacked a column, and the spares' supplies were left open
+because `global_connect` skips dont_touch cells (runs/route_r34.rst).
+A first start of the release build was stopped in global placement
+because the idle variant's design description lacked the new RTL file.
+Stages to GDS took 1 h 43 min at eight threads.
+
+Open in release 1.3: the clean `make signoff` with the renewed record
+(see above); R11-3, band A 24.1% and band B 46.7% of free row area at
+global placement, heights not changed; mutant 6 (`wbuf_access` never
+reset) survives, and the bench stays locked; R12-7, the clock tree's
+power: the gates split to 22 fF raised the routed power from 55.301 mW
+(route_r30) to 65.843 mW in release 1.2, and the 857 tree buffers drew
+13.864 mW against 6.327 mW in release 1.1. The tree is unchanged in
+release 1.3 (863 tree buffers, 13.640 mW), and the spares, with their
+clocks tied low, add no clock power (runs/power_r35.rst).
 
 ## Release 1.2
 
@@ -250,7 +335,7 @@ illegal macro or an unconnected supply, the floorplan and scan check and
 the spare-island check on the placed database, each with its bad cases,
 and `signoff run --early` on the placed database. With `-j3` the function
 checks run beside the flow; on a clean clone with an empty HOME this took
-13 min 33 s at commit 36fbf01 (8 flow threads, at nice 19 beside a
+12 min 13 s at commit a16ac4e (8 flow threads, at nice 19 beside a
 release build).
 
 Other targets: `make synth floorplan pdn spares gplace scan dplace place` for the
