@@ -171,10 +171,12 @@ signoff-early: $(DPLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(DPLACE_DB) --out $(OUT_DIR)/signoff_early
 
 # The README's test command: bench, mutants and coverage, the write-buffer
-# upset check, the register write held in core reset, the constraint
-# reader's case, the flow through placement with its own checks, the
-# floorplan and spare checks and the early sign-off.
-ci: signoff-function check-upset-case check-core-reset-write-case check-constraints-reader place check-floorplan check-spares-placed signoff-early
+# upset check, the register write held in core reset, the reset crossings,
+# the write handshake across a core reset, one command port alone in the
+# request table, the constraint reader's case, the flow through placement
+# with its own checks, the floorplan and spare checks and the early
+# sign-off.
+ci: signoff-function check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-constraints-reader place check-floorplan check-spares-placed signoff-early
 include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
@@ -184,7 +186,7 @@ include flow/spares.mk
 # From synthesis to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case equiv-release-1.2 equiv-release-1.1 power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case
+SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case
 
 .PHONY: signoff
 signoff:
@@ -225,6 +227,9 @@ worst-hold:
 # Proofs against earlier releases: the final netlist of this build against
 # the synthesized netlist of a release's commit, which make builds here
 # from that commit's files. Nothing may be left unproved in points.txt.
+# Release 1.3 (b9b5451) kept the function of both, so they ran in its make
+# signoff. The reset and request-table mends after it change the function,
+# so make signoff no longer runs them.
 EQUIV_DB ?= $(FINAL_DB)
 
 define release_proof

@@ -9,6 +9,7 @@
     "rtl/iecc_metal_revision.sv",
     "rtl/iecc_clock_divider.sv",
     "rtl/iecc_reset_sync.sv",
+    "rtl/iecc_reset_seen.sv",
     "rtl/iecc_encoder.sv",
     "rtl/iecc_decoder.sv",
     "rtl/iecc_merge.sv",

@@ -4,11 +4,15 @@ UPSET_DIR = $(OUT_DIR)/upset
 CORE_RESET_WRITE_DIR = $(OUT_DIR)/core_reset_write
 ENABLES_DIR = $(OUT_DIR)/enables
 ENABLES_CASE_DIR = $(OUT_DIR)/enables_cases
+RESET_CROSSINGS_DIR = $(OUT_DIR)/reset_crossings
+AXI_RESET_DIR = $(OUT_DIR)/axi_reset_handshake
+TABLE_ALONE_DIR = $(OUT_DIR)/table_alone
 SCAN_CHAINS = $(OUT_DIR)/5_scan_chains.txt
 
 .PHONY: scan-sim check-scan-sim-case xcheck check-xcheck-case upset check-upset-case
 .PHONY: core-reset-write check-core-reset-write-case
 .PHONY: enables check-enables-case
+.PHONY: reset-crossings check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case
 
 # scan shift through every chain of the placed database
 scan-sim: $(DPLACE_DB)
@@ -83,3 +87,18 @@ check-core-reset-write-case:
 # A case names an enable that the design does not have.
 check-enables-case:
 	$(call check_cases,$(ENABLES_CASE_DIR),env ENABLES_JOBS=1 tests/enables/run.sh idle,$(wildcard tests/cases/enables_*.txt))
+
+# reset crossings of the RTL, against tests/reset_crossings/accepted.txt
+reset-crossings:
+	@$(TIME) tests/reset_crossings/run.sh $(RESET_CROSSINGS_DIR)/design
+
+check-reset-crossings-case:
+	$(call check_cases,$(RESET_CROSSINGS_DIR),tests/reset_crossings/run.sh,$(wildcard tests/cases/reset_crossings_*.patch))
+
+# rst_n around a register write, with the master 2 ns behind the outputs
+check-axi-reset-handshake-case:
+	$(call check_cases,$(AXI_RESET_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh axi_reset_handshake,$(wildcard tests/cases/axi_reset_handshake_*.patch))
+
+# one command port alone fills the request table
+check-table-alone-case:
+	$(call check_cases,$(TABLE_ALONE_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh table_alone,$(wildcard tests/cases/table_alone_*.patch))

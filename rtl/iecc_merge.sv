@@ -36,7 +36,8 @@ module iecc_merge (
     output logic        parity_event,
     output logic        poison_event,
     output logic [23:0] poison_address,
-    output logic [2:0]  poison_beat
+    output logic [2:0]  poison_beat,
+    output logic        poison_report_load
 );
 
     logic        reading;
@@ -317,20 +318,24 @@ module iecc_merge (
         if (!rst_n) begin
             parity_event <= 1'b0;
             poison_event <= 1'b0;
-            poison_address <= 24'd0;
-            poison_beat <= 3'd0;
             rbuf_release <= 1'b0;
             rbuf_release_slot <= 5'd0;
             done <= 1'b0;
         end else begin
             parity_event <= merge_valid && (merge_actual_parity != merge_checked_parity);
             poison_event <= merge_valid && merge_poison;
-            poison_address <= chain_address;
-            poison_beat <= merge_beat;
             rbuf_release <= capture_valid && capture_first && (capture_beat == 3'd7);
             rbuf_release_slot <= old_slot;
             done <= merge_final;
         end
+    end
+
+    // copied by the uncorrectable log on poison_report_load, and kept
+    // without a reset, so that the log takes a whole address or none
+    always_ff @(posedge clk) begin
+        poison_report_load <= merge_valid && merge_poison;
+        poison_address <= chain_address;
+        poison_beat <= merge_beat;
     end
 
 endmodule

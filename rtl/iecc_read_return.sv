@@ -61,6 +61,7 @@ module iecc_read_return (
     output logic        uncorrectable_event,
     output logic [23:0] uncorrectable_address,
     output logic [2:0]  uncorrectable_beat,
+    output logic        read_report_load,
     output logic        decoder_event,
     output logic        rbuf_event
 );
@@ -130,21 +131,23 @@ module iecc_read_return (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             corrected_event <= 1'b0;
-            corrected_address <= 24'd0;
-            corrected_beat <= 3'd0;
-            corrected_syndrome <= 8'd0;
             uncorrectable_event <= 1'b0;
-            uncorrectable_address <= 24'd0;
-            uncorrectable_beat <= 3'd0;
         end else begin
             corrected_event <= beat_valid && !beat_merge && decoded_corrected;
-            corrected_address <= beat_address;
-            corrected_beat <= beat_index;
-            corrected_syndrome <= decoded_syndrome;
             uncorrectable_event <= beat_valid && !beat_merge && decoded_uncorrectable;
-            uncorrectable_address <= beat_address;
-            uncorrectable_beat <= beat_index;
         end
+    end
+
+    // The logs keep their contents over a core reset and copy these fields
+    // on read_report_load. Neither has a reset, so they change only at clock
+    // edges, and a log takes a whole address or none.
+    always_ff @(posedge clk) begin
+        read_report_load <= beat_valid && !beat_merge && (decoded_corrected || decoded_uncorrectable);
+        corrected_address <= beat_address;
+        corrected_beat <= beat_index;
+        corrected_syndrome <= decoded_syndrome;
+        uncorrectable_address <= beat_address;
+        uncorrectable_beat <= beat_index;
     end
 
     // every beat into its slot

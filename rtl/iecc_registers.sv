@@ -4,9 +4,11 @@ module iecc_registers #(
     input  logic        core_clk,
     input  logic        reg_clk,
     input  logic        core_rst_n,
-    input  logic        core_rst_n_reg,
     input  logic        reg_rst_n_reg,
     input  logic        reg_rst_n_core,
+    input  logic        core_rst_n_seen,
+    input  logic        reg_rst_n_seen,
+    input  logic        scan_mode,
     input  logic        scan_en,
 
     input  logic        axi_awvalid,
@@ -39,6 +41,8 @@ module iecc_registers #(
     input  logic        poison_event,
     input  logic [23:0] poison_address,
     input  logic [2:0]  poison_beat,
+    input  logic        read_report_load,
+    input  logic        poison_report_load,
     input  logic [2:0]  parity_event,
     input  logic [2:0]  memory_event,
     input  logic        input_event,
@@ -165,15 +169,22 @@ module iecc_registers #(
     logic [2:0]  uncorrectable_log_beat;
     logic [7:0]  arm;
 
-    // axi write channel
-    // the write readies are also reset by the core reset, synchronized to
-    // reg_clk, because the settings that a write reaches are core_clk
-    // flip-flops held by that reset. a write then waits for the release
-    // instead of being accepted and lost.
+    // settings reset
+    // Both resets reach the write readies and the settings behind them
+    // through synchronizers whose outputs change only at reg_clk edges,
+    // because the master and the logic that reads the settings are not
+    // cleared by them.
+    logic settings_rst_n;
+    logic reg_settings_rst_n;
     logic write_reset_n;
 
-    assign write_reset_n = reg_rst_n_reg & core_rst_n_reg;
+    assign settings_rst_n = scan_mode ? core_rst_n : core_rst_n_seen;
+    assign reg_settings_rst_n = scan_mode ? reg_rst_n_core : reg_rst_n_seen;
+    assign write_reset_n = reg_rst_n_reg & core_rst_n_seen;
 
+    // axi write channel
+    // the readies are held low while the core is reset, so that a write
+    // waits for the release
     always_ff @(posedge reg_clk or negedge write_reset_n) begin
         if (!write_reset_n) begin
             axi_awready <= 1'b0;
@@ -191,13 +202,21 @@ module iecc_registers #(
         if (!reg_rst_n_reg) begin
             axi_bvalid <= 1'b0;
             axi_bresp <= RESP_OKAY;
-            write_toggle <= 1'b0;
         end else if (axi_awready && axi_awvalid && axi_wvalid) begin
             axi_bvalid <= 1'b1;
             axi_bresp <= mapped(axi_awaddr) ? RESP_OKAY : RESP_SLVERR;
-            write_toggle <= write_toggle ^ mapped(axi_awaddr);
         end else if (axi_bvalid) begin
             axi_bvalid <= !axi_bready;
+        end
+    end
+
+    // the toggle pair is cleared at a clock edge, so that the register reset
+    // cannot make a write pulse for the settings
+    always_ff @(posedge reg_clk) begin
+        if (!reg_rst_n_seen) begin
+            write_toggle <= 1'b0;
+        end else if (axi_awready && axi_awvalid && axi_wvalid) begin
+            write_toggle <= write_toggle ^ mapped(axi_awaddr);
         end
     end
 
@@ -296,15 +315,15 @@ module iecc_registers #(
     logic write_toggle_seen;
     logic write_pulse;
 
-    always_ff @(posedge core_clk or negedge reg_rst_n_core) begin
-        if (!reg_rst_n_core) begin
+    always_ff @(posedge core_clk) begin
+        if (!reg_rst_n_seen) begin
             write_toggle_seen <= 1'b0;
         end else begin
             write_toggle_seen <= write_toggle;
         end
     end
 
-    assign write_pulse = write_toggle != write_toggle_seen;
+    assign write_pulse = reg_rst_n_seen && (write_toggle != write_toggle_seen);
 
     logic select_check_base;
     logic select_alarm_status;
@@ -348,8 +367,8 @@ module iecc_registers #(
             .gated_clk   (check_base_clk[b])
         );
 
-        always_ff @(posedge check_base_clk[b] or negedge core_rst_n) begin
-            if (!core_rst_n) begin
+        always_ff @(posedge check_base_clk[b] or negedge settings_rst_n) begin
+            if (!settings_rst_n) begin
                 check_base[8*b +: 8] <= '0;
             end else begin
                 check_base[8*b +: 8] <= write_data[8*b +: 8];
@@ -427,14 +446,66 @@ module iecc_registers #(
         end
     end
 
+    // report fields
+    // The logs load from the captured event bits and from copies of the
+    // fields taken at the same edge. The fields change only at clock edges
+    // and the copies load on enables without a reset, so that an event
+    // caught by the fall of rst_n is logged whole or not at all.
+    logic [23:0] corrected_address_q;
+    logic [2:0]  corrected_beat_q;
+    logic [7:0]  corrected_syndrome_q;
+    logic [23:0] uncorrectable_address_q;
+    logic [2:0]  uncorrectable_beat_q;
+    logic [23:0] poison_address_q;
+    logic [2:0]  poison_beat_q;
+    logic [3:0]  read_report_clk;
+    logic [3:0]  poison_report_clk;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_report_lane
+        iecc_clock_gate u_read_gate (
+            .clk         (core_clk),
+            .enable      (read_report_load),
+            .test_enable (scan_en),
+            .gated_clk   (read_report_clk[lane])
+        );
+
+        iecc_clock_gate u_poison_gate (
+            .clk         (core_clk),
+            .enable      (poison_report_load),
+            .test_enable (scan_en),
+            .gated_clk   (poison_report_clk[lane])
+        );
+    end
+
+    for (genvar lane = 0; lane < 3; lane++) begin : g_report_address_lane
+        always_ff @(posedge read_report_clk[lane]) begin
+            corrected_address_q[8*lane +: 8] <= corrected_address[8*lane +: 8];
+            uncorrectable_address_q[8*lane +: 8] <= uncorrectable_address[8*lane +: 8];
+        end
+
+        always_ff @(posedge poison_report_clk[lane]) begin
+            poison_address_q[8*lane +: 8] <= poison_address[8*lane +: 8];
+        end
+    end
+
+    always_ff @(posedge read_report_clk[3]) begin
+        corrected_beat_q <= corrected_beat;
+        corrected_syndrome_q <= corrected_syndrome;
+        uncorrectable_beat_q <= uncorrectable_beat;
+    end
+
+    always_ff @(posedge poison_report_clk[3]) begin
+        poison_beat_q <= poison_beat;
+    end
+
     // corrected log
     always_ff @(posedge core_clk or negedge reg_rst_n_core) begin
         if (!reg_rst_n_core) begin
             corrected_log_valid <= 1'b0;
             corrected_log_beat <= 3'd0;
-        end else if (corrected_event && (clear_corrected_log || !corrected_log_valid)) begin
+        end else if (corrected_event_q && (clear_corrected_log || !corrected_log_valid)) begin
             corrected_log_valid <= 1'b1;
-            corrected_log_beat <= corrected_beat;
+            corrected_log_beat <= corrected_beat_q;
         end else if (clear_corrected_log) begin
             corrected_log_valid <= 1'b0;
             corrected_log_beat <= 3'd0;
@@ -446,7 +517,7 @@ module iecc_registers #(
     logic [2:0] corrected_log_address_clk;
     logic       corrected_log_syndrome_clk;
 
-    assign corrected_log_load = clear_corrected_log || (corrected_event && !corrected_log_valid);
+    assign corrected_log_load = clear_corrected_log || (corrected_event_q && !corrected_log_valid);
 
     for (genvar lane = 0; lane < 3; lane++) begin : g_corrected_log_address_lane
         iecc_clock_gate u_gate (
@@ -460,7 +531,7 @@ module iecc_registers #(
             if (!reg_rst_n_core) begin
                 corrected_log_address[8*lane +: 8] <= '0;
             end else begin
-                corrected_log_address[8*lane +: 8] <= corrected_event ? corrected_address[8*lane +: 8] : 8'd0;
+                corrected_log_address[8*lane +: 8] <= corrected_event_q ? corrected_address_q[8*lane +: 8] : 8'd0;
             end
         end
     end
@@ -476,7 +547,7 @@ module iecc_registers #(
         if (!reg_rst_n_core) begin
             corrected_log_syndrome <= '0;
         end else begin
-            corrected_log_syndrome <= corrected_event ? corrected_syndrome : 8'd0;
+            corrected_log_syndrome <= corrected_event_q ? corrected_syndrome_q : 8'd0;
         end
     end
 
@@ -486,14 +557,14 @@ module iecc_registers #(
             uncorrectable_log_valid <= 1'b0;
             uncorrectable_log_poison <= 1'b0;
             uncorrectable_log_beat <= 3'd0;
-        end else if (uncorrectable_event && (clear_uncorrectable_log || !uncorrectable_log_valid)) begin
+        end else if (uncorrectable_event_q && (clear_uncorrectable_log || !uncorrectable_log_valid)) begin
             uncorrectable_log_valid <= 1'b1;
             uncorrectable_log_poison <= 1'b0;
-            uncorrectable_log_beat <= uncorrectable_beat;
-        end else if (poison_event && (clear_uncorrectable_log || !uncorrectable_log_valid)) begin
+            uncorrectable_log_beat <= uncorrectable_beat_q;
+        end else if (poison_event_q && (clear_uncorrectable_log || !uncorrectable_log_valid)) begin
             uncorrectable_log_valid <= 1'b1;
             uncorrectable_log_poison <= 1'b1;
-            uncorrectable_log_beat <= poison_beat;
+            uncorrectable_log_beat <= poison_beat_q;
         end else if (clear_uncorrectable_log) begin
             uncorrectable_log_valid <= 1'b0;
             uncorrectable_log_poison <= 1'b0;
@@ -503,13 +574,13 @@ module iecc_registers #(
 
     logic [23:0] uncorrectable_log_address_next;
 
-    assign uncorrectable_log_address_next = uncorrectable_event ? uncorrectable_address
-        : (poison_event ? poison_address : 24'd0);
+    assign uncorrectable_log_address_next = uncorrectable_event_q ? uncorrectable_address_q
+        : (poison_event_q ? poison_address_q : 24'd0);
 
     logic uncorrectable_log_address_load;
     logic [2:0] uncorrectable_log_address_clk;
 
-    assign uncorrectable_log_address_load = clear_uncorrectable_log || ((uncorrectable_event || poison_event) && !uncorrectable_log_valid);
+    assign uncorrectable_log_address_load = clear_uncorrectable_log || ((uncorrectable_event_q || poison_event_q) && !uncorrectable_log_valid);
 
     for (genvar lane = 0; lane < 3; lane++) begin : g_uncorrectable_log_address_lane
         iecc_clock_gate u_gate (
@@ -529,14 +600,14 @@ module iecc_registers #(
     end
 
     // injection arms
-    // Either reset disarms, so the two synchronized resets are combined.
-    // A write in the cycle of a done pulse wins, to keep a fresh arm.
+    // Either reset disarms. A write in the cycle of a done pulse wins, to
+    // keep a fresh arm.
     logic       arm_reset_n;
     logic [7:0] arm_done;
     logic [7:0] arm_write;
     logic [7:0] arm_value;
 
-    assign arm_reset_n = core_rst_n & reg_rst_n_core;
+    assign arm_reset_n = settings_rst_n & reg_settings_rst_n;
     assign arm_done = {inject_cword_done, inject_rbuf_done, inject_wbuf_done,
                        inject_merge_done, inject_decoder_done, inject_encoder_done,
                        inject_double_done, inject_single_done};
@@ -560,8 +631,8 @@ module iecc_registers #(
     assign inject_rbuf    = arm[6];
     assign inject_cword   = arm[7];
 
-    always_ff @(posedge core_clk or negedge reg_rst_n_core) begin
-        if (!reg_rst_n_core) begin
+    always_ff @(posedge core_clk or negedge reg_settings_rst_n) begin
+        if (!reg_settings_rst_n) begin
             inject_bit <= 6'd0;
         end else if (select_inject_bit && write_strobe[0]) begin
             inject_bit <= write_data[5:0];

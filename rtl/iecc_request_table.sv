@@ -276,7 +276,14 @@ module iecc_request_table #(
     assign write_claim = (write_held > (ENTRY_BITS+2)'(RESERVE)) ? write_held : (ENTRY_BITS+2)'(RESERVE);
     assign read_share = !command_wanted || ((read_held + write_claim) < (ENTRY_BITS+2)'(N));
     assign write_share = !read_wanted || ((write_held + read_claim) < (ENTRY_BITS+2)'(N));
-    assign command_space = write_share && ((space >= 2) || ((space == 1) && turn));
+    // The last free entry goes to the kind that has a command waiting, and
+    // alternates only while both have, or neither.
+    logic write_last;
+    logic read_last;
+
+    assign write_last = (command_wanted == read_wanted) ? turn : command_wanted;
+    assign read_last = (command_wanted == read_wanted) ? !turn : read_wanted;
+    assign command_space = write_share && ((space >= 2) || ((space == 1) && write_last));
 
     // the free entry is chosen a cycle ahead, leaving out the one taken now
     logic [63:0] free_bits;
@@ -326,7 +333,7 @@ module iecc_request_table #(
                 read_head <= !read_head;
             end
             read_count <= read_count + {1'b0, read_push} - {1'b0, read_pop};
-            arb_rc_ready <= (read_after <= 2'd1) && read_share && ((space >= 2) || ((space == 1) && !turn));
+            arb_rc_ready <= (read_after <= 2'd1) && read_share && ((space >= 2) || ((space == 1) && read_last));
             turn <= !turn;
             read_wanted <= arb_rc_valid;
 

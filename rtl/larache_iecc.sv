@@ -78,9 +78,10 @@ module larache_iecc #(
     // clocks and resets
     logic reg_clk;
     logic core_rst_n;
-    logic core_rst_n_reg;
     logic reg_rst_n_reg;
     logic reg_rst_n_core;
+    logic core_rst_n_seen;
+    logic reg_rst_n_seen;
 
     iecc_clock_divider u_clock_divider (
         .clk        (clk),
@@ -96,11 +97,20 @@ module larache_iecc #(
         .reset_n_sync (core_rst_n)
     );
 
-    iecc_reset_sync u_core_reset_reg_sync (
+    // resets seen on reg_clk as data, for the register settings and the
+    // write handshake, which must change only at clock edges
+    iecc_reset_seen u_core_reset_seen (
         .clk          (reg_clk),
         .reset_n      (rst_n),
         .scan_mode    (scan_mode),
-        .reset_n_sync (core_rst_n_reg)
+        .reset_n_seen (core_rst_n_seen)
+    );
+
+    iecc_reset_seen u_reg_reset_seen (
+        .clk          (reg_clk),
+        .reset_n      (reg_rst_n),
+        .scan_mode    (scan_mode),
+        .reset_n_seen (reg_rst_n_seen)
     );
 
     iecc_reset_sync u_reg_reset_sync (
@@ -281,6 +291,8 @@ module larache_iecc #(
     logic                  poison_event;
     logic [23:0]           poison_address;
     logic [2:0]            poison_beat;
+    logic                  read_report_load;
+    logic                  poison_report_load;
     logic                  encoder_event;
     logic                  decoder_event;
     logic                  merge_event;
@@ -524,7 +536,8 @@ module larache_iecc #(
         .parity_event            (merge_event),
         .poison_event            (poison_event),
         .poison_address          (poison_address),
-        .poison_beat             (poison_beat)
+        .poison_beat             (poison_beat),
+        .poison_report_load      (poison_report_load)
     );
 
     iecc_scheduler_port #(
@@ -685,6 +698,7 @@ module larache_iecc #(
         .uncorrectable_event   (uncorrectable_event),
         .uncorrectable_address (uncorrectable_address),
         .uncorrectable_beat    (uncorrectable_beat),
+        .read_report_load      (read_report_load),
         .decoder_event         (decoder_event),
         .rbuf_event            (rbuf_event)
     );
@@ -819,9 +833,11 @@ module larache_iecc #(
         .core_clk                  (clk),
         .reg_clk                   (reg_clk),
         .core_rst_n                (core_rst_n),
-        .core_rst_n_reg            (core_rst_n_reg),
         .reg_rst_n_reg             (reg_rst_n_reg),
         .reg_rst_n_core            (reg_rst_n_core),
+        .core_rst_n_seen           (core_rst_n_seen),
+        .reg_rst_n_seen            (reg_rst_n_seen),
+        .scan_mode                 (scan_mode),
         .scan_en                   (scan_en),
         .axi_awvalid               (axi_awvalid),
         .axi_awready               (axi_awready),
@@ -851,6 +867,8 @@ module larache_iecc #(
         .poison_event              (poison_event),
         .poison_address            (poison_address),
         .poison_beat               (poison_beat),
+        .read_report_load          (read_report_load),
+        .poison_report_load        (poison_report_load),
         .parity_event              ({merge_event, decoder_event, encoder_event}),
         .memory_event              ({cword_event, rbuf_event, wbuf_event}),
         .input_event               (input_event),

@@ -93,7 +93,7 @@ set band_a_share {
   u_wbuf_lo 1.0 u_wbuf_par 1.0 u_wbuf_hi 1.0 u_rbuf_lo 1.0 u_rbuf_par 1.0 u_rbuf_hi 1.0
   u_request_table 0.0 u_check_cache 0.0 u_registers 0.0 u_alarms 0.0
   u_cword_0 0.0 u_cpar_0 0.0 u_cword_1 0.0 u_cpar_1 0.0 u_clock_divider 0.0
-  u_core_reset_sync 0.0 u_core_reset_reg_sync 0.0 u_reg_reset_sync 0.0 u_reg_reset_core_sync 0.0
+  u_core_reset_sync 0.0 u_reg_reset_sync 0.0 u_reg_reset_core_sync 0.0 u_core_reset_seen 0.0 u_reg_reset_seen 0.0
 }
 set band_a_factor [expr {375000.0 / 223752.5}]
 set band_b_factor [expr {577000.0 / 618108.3}]
