@@ -470,8 +470,9 @@ strobes do not cover all eight bytes of that beat, the merged beat is
 written with a poisoned check byte: the computed check byte XOR ``0x03``.
 It decodes as uncorrectable on every later read, until a write covers the
 whole beat. The event is counted and logged as uncorrectable and raises
-``alarm_uncorrectable``. A beat that is fully covered by the strobes is
-written clean.
+``alarm_uncorrectable``. An old beat that the strobes cover fully is
+written clean, even if it was uncorrectable. It is then not counted or
+logged, and it sets no status bit.
 
 Clocks and resets
 -----------------
@@ -496,7 +497,8 @@ released:
 * the request table, the buffers' slot state and the check-line cache
   tags are cleared, and dirty check lines are lost, so DRAM must be
   reinitialized after a core reset;
-* ``CHECK_BASE`` returns to 0;
+* ``CHECK_BASE`` and the arms of ``INJECT_CTRL`` return to 0, and every
+  other register, ``INJECT_BIT`` included, keeps its value;
 * ``axi_awready`` and ``axi_wready`` are 0, because ``CHECK_BASE`` and
   the injection controls are held in reset, so a register write waits on
   ``axi_aw`` and ``axi_w`` until the release. Reads are served, and
@@ -515,17 +517,14 @@ While ``reg_rst_n`` is low:
 
 * no ``axi_`` port accepts a transfer, and ``axi_bvalid`` and
   ``axi_rvalid`` are 0;
-* the alarm status, the counters, the logs and the injection controls
-  return to their reset values, and the alarm outputs fall;
+* every register except ``CHECK_BASE`` returns to its reset value, and
+  the alarm outputs fall;
 * the datapath keeps running, and ``CHECK_BASE`` keeps its value.
 
 Events that happen while ``reg_rst_n`` is low are not counted. The first
 AXI transfer after ``reg_rst_n`` rises is accepted at most 8 core cycles
 after the rise, because the release passes a two-stage synchronizer on
 ``reg_clk``.
-
-A core reset alone does not clear the registers, but it does disarm
-error injection.
 
 Registers
 ---------
@@ -561,7 +560,7 @@ write takes at least two ``reg_clk`` edges, since ``axi_awready`` and
    * - 0x010
      - ``CHECK_BASE``
      - RW
-     - [23:0] DRAM line address of check line 0; reset 0 by ``rst_n`` only
+     - [23:0] DRAM line address of check line 0
    * - 0x020
      - ``ALARM_STATUS``
      - W1C
@@ -577,12 +576,11 @@ write takes at least two ``reg_clk`` edges, since ``axi_awready`` and
    * - 0x030
      - ``CORRECTED_COUNT``
      - RC
-     - [31:0] corrected beats returned on ``arb_rr``
+     - [31:0] corrected read beats
    * - 0x034
      - ``UNCORRECTABLE_COUNT``
      - RC
-     - [31:0] uncorrectable beats returned on ``arb_rr`` and poisoned beats
-       written
+     - [31:0] uncorrectable read beats and poisoned beats written
    * - 0x038
      - ``PARITY_COUNT``
      - RC
@@ -614,19 +612,34 @@ write takes at least two ``reg_clk`` edges, since ``axi_awready`` and
    * - 0x064
      - ``INJECT_BIT``
      - RW
-     - [5:0] data bit for the injected error
+     - [5:0] data bit for the injected error, read when the error is
+       injected, so a write after the arm still takes effect
+
+Every field resets to 0, except those of ``ID`` and ``CONFIG``, which are
+constant. The reset that clears each register is given under `Clocks and
+resets`_.
+
+``CHECK_BASE`` may be written only between a core reset and the first
+command after it. A later write leaves the check region undefined,
+because the write-backs of check lines that are already cached go to the
+new base, away from the lines they were filled from.
 
 ``ALARM_STATUS``, ``PARITY_STAGE`` and ``MEMORY_SOURCE`` bits are set by
 the event and cleared by writing 1. An event in the cycle of the clearing write
 keeps its bit set. The alarm outputs follow the four
 ``ALARM_STATUS`` bits, one cycle after the status bit changes, and stay
-high until cleared. Each event sets its status bit, its detail bit and
-increments its counter in the core cycle in which it happens, so events
-in consecutive core cycles are all counted.
+high until cleared. Each event sets its status bit and its detail bit and
+increments its counter a fixed number of core cycles after it happens, so
+events in consecutive core cycles are all counted.
 
-Errors found in the old line that a partial write reads are not counted
-or logged as read errors, because that line is not returned. A poisoned
-beat is counted and logged when it is written. Counters saturate at
+A read beat is counted and logged when it is decoded, not when ``arb_rr``
+takes it. Counting from the cycle in which the beat is at the ``sch_rd``
+pins (cycle 0), an empty log holds it from cycle 6, and the counter
+includes it from cycle 7. The beats of a line that a core reset drops
+before they reach ``arb_rr`` may therefore be counted and logged. Errors
+found in the old line that a partial write reads are not counted or
+logged as read errors, because that line is not returned. A poisoned beat
+is counted and logged when it is written. Counters saturate at
 ``0xFFFF_FFFF``. RC registers are cleared by any
 write to their address (the written data is ignored) and not by a read.
 The logs capture the first event after they were cleared: a log with its
@@ -648,11 +661,15 @@ disarms it.
    * - bit
      - injection
    * - 0
-     - single error: the next beat sent on ``sch_wd`` as data (not a
-       check line) has data bit ``INJECT_BIT`` inverted after encoding
+     - single error: the next data beat (not a check-line beat) encoded
+       after the arm is sent on ``sch_wd`` with data bit ``INJECT_BIT``
+       inverted after encoding. Up to four data beats that were encoded
+       before the arm can still be sent clean after the response to the
+       arming write.
    * - 1
      - double error: as bit 0, with bits ``INJECT_BIT`` and
-       ``INJECT_BIT + 1`` (mod 64) inverted
+       ``INJECT_BIT + 1`` (mod 64) inverted. When bits 0 and 1 are armed
+       together, one beat takes the double error and both bits clear.
    * - 8
      - encoder parity: the next encoded beat's predicted parity is inverted
    * - 9
@@ -663,8 +680,13 @@ disarms it.
      - write buffer: the next beat written to the write buffer is stored
        with its parity bit 0 inverted
    * - 17
-     - read-return buffer: the next beat written to the read-return buffer
-       is stored with its parity bit 0 inverted
+     - read-return buffer: the next beat that is written to the
+       read-return buffer and later read back from it is stored with its
+       parity bit 0 inverted. Every beat of a read or of an old line is
+       written to the buffer, but a beat that goes straight on to a ready
+       ``arb_rr`` is never read back and is skipped. Old-line beats of
+       partial writes are read back by the merge and can take the
+       injection.
    * - 18
      - check-word banks: the next check word written is stored with its
        parity bit 0 inverted

@@ -399,8 +399,7 @@ of their first beats and are never interleaved. The ``arb_rr`` skid buffer
 holds three beats for the same reason as the egress. An old line of a
 partial write is written into its slot and never returned, and its
 corrected and uncorrectable beats are not counted, because only the merged
-result is seen. A read-return injection waits for a beat that will be read
-back, since a bypassed beat never is.
+result is seen.
 
 Merge and chain
 ~~~~~~~~~~~~~~~

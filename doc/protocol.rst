@@ -24,10 +24,13 @@ buffer. Beats are taken in command order, so writes complete in age order.
 A complete line with all 64 strobes set is a full-line write; any other
 complete line is a partial write.
 
-A read entry retires when its last beat has been returned on ``arb_rr``. A
+A read entry retires when the last beat of its line leaves the read-return
+buffer for ``arb_rr``, or passes it on the bypass. Up to four beats of the
+line, the last one included, can then still be waiting for ``arb_rr``. A
 write entry retires when its check word has been written into the
-check-word bank, and its write-buffer slot is free once the line's eight
-beats have been sent on ``sch_wd``.
+check-word bank. Its write-buffer slot is free in the cycle after the
+egress has read beat 7 of the line from the buffer, when up to four beats
+of the line, beat 7 included, can still be waiting for ``sch_wd``.
 
 Check-line cache and pinning
 ----------------------------

@@ -315,15 +315,17 @@ module iecc_registers #(
     logic write_toggle_seen;
     logic write_pulse;
 
+    // A write taken at the edge at which the core reset reaches the
+    // settings waits here until the release, and is then written.
     always_ff @(posedge core_clk) begin
         if (!reg_rst_n_seen) begin
             write_toggle_seen <= 1'b0;
-        end else begin
+        end else if (settings_rst_n) begin
             write_toggle_seen <= write_toggle;
         end
     end
 
-    assign write_pulse = reg_rst_n_seen && (write_toggle != write_toggle_seen);
+    assign write_pulse = reg_rst_n_seen && settings_rst_n && (write_toggle != write_toggle_seen);
 
     logic select_check_base;
     logic select_alarm_status;

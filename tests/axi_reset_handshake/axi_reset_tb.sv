@@ -391,8 +391,9 @@ module axi_reset_tb;
                 block_b_count, master_b_count, block_aw_count));
         end
 
-        // CHECK_BASE keeps the write only if it came after the release
-        expected = (taken && taken_time > rise_time) ? {8'd0, value} : 32'd0;
+        // A write taken after the fall of rst_n is written after the release.
+        // One taken before it is cleared by the reset.
+        expected = (taken && taken_time > fall_at) ? {8'd0, value} : 32'd0;
         axi_read(CHECK_BASE_ADDR, $realtime + RESPONSE_TIMEOUT, read_done, read_value);
         if (!read_done) begin
             fail("read of CHECK_BASE after the release got no response");
@@ -431,8 +432,8 @@ module axi_reset_tb;
 
         passed = failures.size() == 0;
         if (passed && expected != 0) begin
-            summary = $sformatf("pass, write taken %.3f ns after the release, CHECK_BASE read 0x%06h",
-                first_time - rise_time, expected);
+            summary = $sformatf("pass, write taken %.3f ns after the fall of rst_n and %.3f ns after its rise, CHECK_BASE read 0x%06h",
+                first_time - fall_at, first_time - rise_time, expected);
         end else if (passed) begin
             summary = $sformatf("pass, write taken %.3f ns before the release, CHECK_BASE read 0",
                 rise_time - first_time);
@@ -449,6 +450,7 @@ module axi_reset_tb;
     endtask
 
     real falls_ns [6] = '{0.2, 1.0, 1.9, 2.1, 3.0, 7.0};
+    real falls_after_ns [3] = '{0.5, 2.0, 7.0};
     int  passed_count = 0;
     int  failed_count = 0;
 
@@ -475,6 +477,13 @@ module axi_reset_tb;
                 name = "rst_n falls 1 reg_clk period before E2";
             end
             run_case(name, periods * REG_PERIOD, 24'h3C_0100 + 24'(periods * 24'h01_0203), passed);
+            count(passed);
+        end
+
+        // falls just after the handshake, which the reset then clears
+        foreach (falls_after_ns[i]) begin
+            name = $sformatf("rst_n falls %.1f ns after E2", falls_after_ns[i]);
+            run_case(name, -falls_after_ns[i], 24'h6A_0100 + 24'(i * 24'h01_0203), passed);
             count(passed);
         end
         $display("axi_reset_handshake: %0d passed, %0d failed", passed_count, failed_count);
