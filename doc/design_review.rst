@@ -12,7 +12,9 @@ by reading before the RTL changed. Its findings are RV12-1 to RV12-5, and
 the findings carried over from release 1.1's layout are R11-1 to R11-4.
 The plan of release 1.3, spare islands and a metal revision, was reviewed
 by reading before the flow changed. Its findings are RV13-1 to RV13-4, and
-those of the review of release 1.2 are R12-5 to R12-7.
+those of the review of release 1.2 are R12-5 to R12-7. Faults found in
+release 1.3's RTL are R13-1 to R13-4, of which release 1.4 mends the first
+three.
 Bench runs are named by their plusargs. The last column gives the state
 of that coverage in the current tree, which is one of open, passes or
 accepted. Open means that the finding is not yet met or not yet covered.
@@ -605,3 +607,59 @@ global routing of the new one.
        point was skipped; the table lists each island's move from its
        point.
      - passes
+   * - R13-1
+     - The write readies were cleared at once by the core reset's
+       synchronizer on ``reg_clk``. With ``rst_n`` falling up to 1.9 ns
+       before a handshake edge and the master seeing the outputs 2 ns
+       late, the master took the write and the slave did not, so no B
+       response ever came and the write channel hung until
+       ``reg_rst_n``.
+     - serious
+     - The readies, ``CHECK_BASE`` and the arms take ``rst_n`` from
+       ``iecc_reset_seen``, whose output changes only at ``reg_clk``
+       edges. The one write that can be taken after the fall is held and
+       written after the release.
+     - ``tests/axi_reset_handshake`` (13 sub-cases; 6 failed on release
+       1.3) and its case; the testbench's power-on and ``reset_core``
+       writes
+     - passes
+   * - R13-2
+     - When one entry was free, the last entry went to the write port only
+       in cycles with ``turn`` set and to the read port only with it
+       clear, and an idle port's registered ready locked in phase with
+       ``turn``. A port working alone got ``REQ_ENTRIES - 1`` entries, and
+       reads alone lost full rate an entry early.
+     - moderate
+     - The last entry goes to the kind that has a command waiting, and
+       alternates only while both have, or neither.
+     - ``tests/table_alone`` (15 of 16 and 47 of 48 reads on release 1.3,
+       16 and 48 now) and its case
+     - passes
+   * - R13-3
+     - Elsewhere a reset reached, without a clock edge, flip-flops read by
+       logic that it does not clear: the logs copied report addresses that
+       ``rst_n`` cleared at once, the injection masks of ``sch_wd_data``
+       and the read-return parity read ``INJECT_BIT`` and arms that
+       ``reg_rst_n`` cleared at once, ``axi_rdata`` read ``CHECK_BASE`` and
+       the arms, and ``reg_rst_n`` could make a write pulse for
+       ``CHECK_BASE``.
+     - moderate
+     - Report fields without a reset, copied on enables without a reset;
+       logs loaded from the captured event bits and the copies; settings
+       and the write toggle pair cleared at clock edges.
+     - ``make reset-crossings``: 59 crossings not accepted on release
+       1.3's RTL, none now, with 47 accepted and their reasons; two cases
+     - passes
+   * - R13-4
+     - With both ports busy and a write command offered in every cycle,
+       ahead of its beats, the freed entries go to reads or writes by the
+       cycle in which they meet waiting commands. At 16 entries reads held
+       only their reserve in one start cycle, and ran at 0.372 beats a
+       cycle at a round trip of 64 cycles, against 1.000 in the next.
+     - moderate
+     - Not changed. The interface gives the measured figures and no bound
+       above 4 x ``REQ_ENTRIES`` cycles. The testbench's workload holds
+       full rate in both directions at 64 cycles.
+     - ``tests/table_alone/rate_both.sh`` (measures, asserts nothing);
+       ``test=workload``
+     - open

@@ -433,18 +433,26 @@ Throughput and latency
 
 With full-line writes and reads that hit the check-line cache, every ready
 held high, the block moves one beat per cycle in each direction at the
-same time. A read holds its table entry from acceptance to return, so the
-read rate holds for a scheduler round trip of up to 8 cycles for each
-entry that reads hold, less the cycles of issue, return and delivery.
+same time. The scheduler round trip is counted from the cycle in which
+``sch_cmd`` is taken to the cycle of the line's first ``sch_rd`` beat.
+Reads alone hold full rate for a round trip of up to 107 cycles at 16
+entries, where a read's entry lifetime, the round trip and 21 cycles of
+issue, return and delivery, reaches 8 x ``REQ_ENTRIES`` cycles. At 48
+entries they hold it up to 242 cycles, where the 32 line slots of the
+read-return buffer bound it. At 48 entries and a round trip of 300
+cycles reads run at 0.817 beats a cycle.
+
 With both directions busy, each kind of request keeps a reserve of a
 quarter of the table, and may take any entry that the other kind neither
-holds nor keeps in reserve. Writes at full rate need about four entries,
-so at the ``REQ_ENTRIES`` of 16 in use reads may hold 12, and the
-workload's round trip of 4 x ``REQ_ENTRIES`` cycles (64 cycles) keeps
-full rate in both directions. Reads alone hold
-full rate up to 8 x ``REQ_ENTRIES`` cycles. Each buffer has 32 line
-slots, so entries above 32 do not extend that bound: at 48 entries and a
-round trip of 300 cycles reads run at about 0.85 beats a cycle.
+holds nor keeps in reserve, so reads are sure of their reserve alone. The
+testbench's workload, with a round trip of 4 x ``REQ_ENTRIES`` cycles (64
+cycles), keeps full rate in both directions. With write commands offered
+in every cycle, ahead of their beats, the share of reads depends on the
+cycle in which traffic starts. Measured at 16 entries, reads held full
+rate at every round trip up to 74 cycles in one start cycle, and in the
+next only at round trips of 49 + 4k cycles up to 73, with 0.372 beats a
+cycle at 64 cycles. No bound is given
+above 4 x ``REQ_ENTRIES`` cycles.
 
 The read hit latency is counted from the cycle in which the first beat of
 a line is valid at the ``sch_rd_data`` pins (cycle 0) to the cycle in
@@ -499,19 +507,29 @@ released:
   reinitialized after a core reset;
 * ``CHECK_BASE`` and the arms of ``INJECT_CTRL`` return to 0, and every
   other register, ``INJECT_BIT`` included, keeps its value;
-* ``axi_awready`` and ``axi_wready`` are 0, because ``CHECK_BASE`` and
-  the injection controls are held in reset, so a register write waits on
+* ``axi_awready`` and ``axi_wready`` are 0, so a register write waits on
   ``axi_aw`` and ``axi_w`` until the release. Reads are served, and
   ``CHECK_BASE`` reads 0;
 * the arbiter and the scheduler must be reset with ``rst_n`` as well,
   dropping their outstanding commands and half-sent lines, so no beat of
   an earlier read returns after the reset.
 
+The register side samples ``rst_n`` at ``reg_clk`` edges, through a
+two-stage synchronizer, so the write readies, ``CHECK_BASE`` and the arms
+change only at those edges, and the master and the block always see the
+same handshake. The fall is sampled at the first ``reg_clk`` edge after
+it, or at the second if it meets the first edge's setup time. A write
+whose handshake is at that edge, the only one that can follow the fall,
+is answered OKAY and written after the release. A write taken at an
+earlier edge is written, and the reset then clears ``CHECK_BASE`` and the
+arms. A read beat decoded in the cycle in which ``rst_n`` falls is counted
+and logged whole or not at all.
+
 The first transfer after ``rst_n`` rises may come in any cycle; the block
 accepts it once its readies rise, at most 4 cycles after ``rst_n`` rises.
 A register write is accepted at most 8 core cycles after ``rst_n`` rises,
-because the release reaches the AXI4-Lite slave through a two-stage
-synchronizer on ``reg_clk``.
+because the release reaches the AXI4-Lite slave through the same
+synchronizer.
 
 While ``reg_rst_n`` is low:
 
@@ -521,8 +539,11 @@ While ``reg_rst_n`` is low:
   the alarm outputs fall;
 * the datapath keeps running, and ``CHECK_BASE`` keeps its value.
 
-Events that happen while ``reg_rst_n`` is low are not counted. The first
-AXI transfer after ``reg_rst_n`` rises is accepted at most 8 core cycles
+Events that happen while ``reg_rst_n`` is low are not counted.
+``INJECT_BIT`` and the arms of ``INJECT_CTRL`` are cleared at the
+``reg_clk`` edge at which a two-stage synchronizer samples the fall of
+``reg_rst_n``, so an error is injected whole or not at all. The first AXI
+transfer after ``reg_rst_n`` rises is accepted at most 8 core cycles
 after the rise, because the release passes a two-stage synchronizer on
 ``reg_clk``.
 
@@ -552,7 +573,7 @@ write takes at least two ``reg_clk`` edges, since ``axi_awready`` and
    * - 0x000
      - ``ID``
      - RO
-     - ``0x1ECC_0100``; [7:0] is the metal revision, 0x00 in release 1.3
+     - ``0x1ECC_0100``; [7:0] is the metal revision, 0x00 in releases 1.3 and 1.4
    * - 0x004
      - ``CONFIG``
      - RO
@@ -634,8 +655,8 @@ events in consecutive core cycles are all counted.
 
 A read beat is counted and logged when it is decoded, not when ``arb_rr``
 takes it. Counting from the cycle in which the beat is at the ``sch_rd``
-pins (cycle 0), an empty log holds it from cycle 6, and the counter
-includes it from cycle 7. The beats of a line that a core reset drops
+pins (cycle 0), an empty log holds it, and the counter includes it, from
+cycle 7. The beats of a line that a core reset drops
 before they reach ``arb_rr`` may therefore be counted and logged. Errors
 found in the old line that a partial write reads are not counted or
 logged as read errors, because that line is not returned. A poisoned beat

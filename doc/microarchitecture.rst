@@ -44,8 +44,16 @@ Units
      - the (72,64) code with predicted parity, used in the egress and the
        read pipeline
 
-Every flip-flop is reset asynchronously by the synchronized reset of its
-domain. Every output port is driven from a flip-flop, and every ready input
+Every control flip-flop is reset asynchronously by the synchronized reset
+of its domain. Where a flip-flop is read by logic that its reset does not
+clear, the reset must change it only at a clock edge: the write readies,
+``CHECK_BASE``, the injection arms, ``INJECT_BIT`` and the write toggle
+pair take each reset from ``iecc_reset_seen``, whose output changes only at
+``reg_clk`` edges, and the report fields that the logs copy (addresses,
+beats, syndrome) have no reset. The flip-flops that a reset still changes
+for such logic are listed, with the reason each stands, in
+tests/reset_crossings/accepted.txt, which ``make reset-crossings`` holds
+the RTL to. Every output port is driven from a flip-flop, and every ready input
 drives only the load enable of its own output register and the skid buffer
 behind it.
 
@@ -485,9 +493,11 @@ pick is registered and offered to the scheduler port a cycle later.
 While both command ports have commands waiting, each kind keeps a reserve
 of ``REQ_ENTRIES / 4`` entries: a kind may take an entry only while the
 entries it holds, plus the larger of the other kind's entries and that
-reserve, leave one free. Write commands sent ahead of their beats thus
+reserve, leave one free. The last free entry goes to the kind that has a
+command waiting, and alternates between the two only while both have, or
+neither, so a port working alone takes every entry. Write commands sent ahead of their beats thus
 cannot take the entries that reads need, and reads, which hold an entry
-for the round trip and about 12 more cycles, may take what writes (about
+for the round trip and about 22 more cycles, may take what writes (about
 30 cycles an entry) leave. A fixed half split held reads to 8 of 16
 entries and the workload to 0.836 beats a cycle.
 
@@ -571,10 +581,12 @@ hold two transfers, and those behind a macro read hold three. The age
 matrix holds ``REQ_ENTRIES (REQ_ENTRIES - 1) / 2`` bits.
 
 At full rate a read holds its entry for the scheduler round trip plus about
-12 cycles of issue, return and delivery, and a write for about 30 cycles
-from its command to its check word. With 16 entries and both ports busy,
-reads may hold 12, which cover a round trip of about 12 x 8 - 12 = 84
-cycles.
+22 cycles of issue, return and delivery, and a write for about 30 cycles
+from its command to its check word. Reads alone at 16 entries hold full
+rate up to a round trip of 107 cycles, 16 x 8 less 21. With both ports
+busy, reads are sure of their reserve of ``REQ_ENTRIES / 4`` entries and
+hold up to 12 of 16, depending on the cycles in which freed entries meet
+waiting commands (Larache-IECC interface, Throughput and latency).
 
 Clock gating
 ------------

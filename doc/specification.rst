@@ -94,6 +94,10 @@ Units
      - the register clock gate, a kit integrated clock gate
    * - ``iecc_reset_sync``
      - two-stage reset synchronizer with a test-mode bypass
+   * - ``iecc_reset_seen``
+     - two-stage synchronizer that samples a reset pin as data on
+       ``reg_clk``, for the register settings and the write readies, with
+       a test-mode bypass
    * - ``larache_iecc``
      - the top
 
@@ -197,8 +201,10 @@ Sizes
 -----
 
 Each buffer has 32 line slots, so a read, which holds its read-return
-slot from issue to return, keeps full rate for a round trip of up to
-32 x 8 = 256 cycles. ``REQ_ENTRIES`` is planned at 32, with 16 to 48
+slot from issue until its last beat leaves the buffer, keeps full rate for
+a round trip of up to 242 cycles at any ``REQ_ENTRIES``, 32 x 8 cycles
+less the slot's cycles of issue and delivery (Larache-IECC interface,
+Throughput and latency). ``REQ_ENTRIES`` is planned at 32, with 16 to 48
 accepted. It is set from the cell count of the first synthesis to come
 nearest the estimate of about 31,000 cells, with 32 preferred, because
 entries above 32 add capacity for mixed traffic and misses but do not

@@ -16,6 +16,10 @@ set up on the design as it stands: single upsets in the write-buffer
 macros, and the twelve bench runs on a copy of the RTL that a bad case
 patches. The testbench's own check of register writes during a core reset,
 and the mutants that the bench leaves alive, are described after them.
+Three more RTL checks cover the resets and the request table: a list of
+reset crossings from the flattened RTL, a register write with ``rst_n``
+falling around its handshake, and the request table filled by one command
+port alone.
 
 Scan shift
 ----------
@@ -185,7 +189,7 @@ Register writes in core reset
 -----------------------------
 
 The AXI4-Lite slave must not take a register write while the core domain
-is in reset, because ``CHECK_BASE`` and the injection controls are held by
+is in reset, because ``CHECK_BASE`` and the injection arms are held by
 ``rst_n`` and the write would be lost (Larache-IECC interface, Clocks and
 resets). The reference model of the testbench checks this in every run.
 At every ``reg_clk`` edge it fails the run on a write handshake
@@ -194,7 +198,12 @@ At every ``reg_clk`` edge it fails the run on a write handshake
 edges after it rises. The message is ``AXI write accepted while the core
 domain is in reset``. The slave takes the release through two ``reg_clk``
 flip-flops and its readies are registered, so the fourth edge after the
-rise is the earliest at which a write can be taken.
+rise is the earliest at which a write can be taken. The model judges the
+pin, so it would also fail the one write that the slave can take at the
+``reg_clk`` edge at which it samples a fall of ``rst_n``, which the slave
+writes after the release. No run of the testbench asserts ``rst_n`` while
+a write waits for that edge. The check ``axi_reset_handshake`` below
+covers it.
 
 Every run sets the case up in its power-on reset. Both resets are asserted
 together, ``reg_rst_n`` is released about 6 cycles later and ``rst_n`` 12
@@ -215,6 +224,60 @@ gives the message that it must cause. The case is caught when a run fails
 with that message. Runs that fail only for other reasons do not count. The
 model is compiled with ``OPT_FAST=-O0``, because Verilator inlines the
 bench's tasks into one long process that gcc takes hours to optimise.
+
+Reset crossings
+---------------
+
+A reset crossing is a flip-flop or output that a reset changes without a
+clock edge and that logic not cleared by that reset samples. Such a sample
+can see the reset half done, as when the AXI4-Lite master saw the write
+readies high and the slave's response logic saw them low. ``make
+reset-crossings`` elaborates the RTL in Yosys without optimization
+(``tests/reset_crossings/netlist.tcl``, scan pins tied low), flattens it
+and follows every register input and every output back through logic to
+the flip-flops behind it (``tests/reset_crossings/crossings.py``). A
+flip-flop's reset counts as changing it without a clock edge when the
+reset pin reaches its asynchronous reset through logic and through the
+asynchronous resets of other flip-flops. A sink counts as cleared by a
+reset when that reset reaches it in the same way, or through a
+synchronizer that samples the reset pin as data. A clock gate's enable
+counts as sampled by every flip-flop behind the gate, and an output as
+sampled by logic outside that the resets in ``tests/reset_crossings/ports.txt``
+clear. Every crossing must be on ``tests/reset_crossings/accepted.txt``,
+which names the reset and the sinks and gives the reason, and every line
+there must match a crossing. The two cases put the core reset back on the
+write readies and on a report field.
+
+Write handshake across a core reset
+-----------------------------------
+
+``tests/axi_reset_handshake`` runs the RTL in Verilator with a master that
+sees the ``axi_`` outputs 2 ns late, as behind an output path that the
+port budget allows. The master raises both write valids for a
+``CHECK_BASE`` write at one ``reg_clk`` edge, the slave raises its readies
+at the next, and ``rst_n`` falls 0.2, 1.0, 1.9, 2.1, 3.0 or 7.0 ns, or one
+to four ``reg_clk`` periods, before the edge after that, or 0.5, 2 or 7 ns
+after it, for 100 ns. Each sub-case passes when the master and the slave
+saw the same handshake, every write taken got exactly one B response with
+OKAY, no ``axi_`` output changed off a ``reg_clk`` edge, and
+``CHECK_BASE`` then reads the written value for a write taken after the
+fall and 0 for one taken before it. The case puts the core reset back on
+the readies. ``tests/patched_rtl.sh`` runs this check and the next on the
+RTL or on a patched copy.
+
+Request table with one port alone
+---------------------------------
+
+``tests/table_alone`` runs the RTL in Verilator at 16 and 48 entries. With
+reads alone (check lines made resident first, returns 1000 cycles late)
+it counts the reads taken before the first line returns, which must be
+``REQ_ENTRIES``. With writes alone, held by ``sch_cmd_ready`` low, it
+counts the write commands taken, which must be ``REQ_ENTRIES`` at 16
+entries and 32 at 48, where the write buffer's 32 line slots bound them.
+With both ports waiting it checks that neither kind holds more than
+``REQ_ENTRIES - REQ_ENTRIES / 4`` entries. The case gives the last free
+entry by turn again. ``tests/table_alone/rate.sh`` measures the read rate
+against the round trip and asserts nothing.
 
 Spare islands and metal revision
 --------------------------------
@@ -416,6 +479,21 @@ RTL, or the simulation's plusargs, and must make its check fail.
        (``write_reset_n = reg_rst_n_reg``)
      - every run fails with ``AXI write accepted while the core domain is
        in reset`` at the power-on write
+   * - ``tests/cases/reset_crossings_readies_core_reset.patch``
+     - the write readies are reset by the core reset synchronizer
+       (``write_reset_n = reg_rst_n_reg & core_rst_n``)
+     - ``rst_n: axi_awready -> port axi_awready`` and eight more crossings
+   * - ``tests/cases/reset_crossings_report_field_reset.patch``
+     - ``corrected_address`` is reset by ``rst_n`` again
+     - ``rst_n: corrected_address -> u_registers.corrected_address_q``
+   * - ``tests/cases/axi_reset_handshake_readies_core_reset.patch``
+     - as ``reset_crossings_readies_core_reset``
+     - 6 of 13 sub-cases fail, below 2 ns with no B response for the
+       write that the master took, and the readies change off the edges
+   * - ``tests/cases/table_alone_last_entry_by_turn.patch``
+     - the last free entry goes by turn alone
+     - reads alone take 15 of 16 and 47 of 48 entries, writes alone 15
+       of 16
    * - ``tests/cases/spares_resized.tcl``
      - one spare ``sg13g2_nand2_1`` becomes a ``sg13g2_nand2_2``
      - island cell masters, island contents
@@ -499,15 +577,33 @@ the build folder of the design.
    * - ``check-enables-case``
      - as ``enables``, idle bench
      - the design passes and every ``tests/cases/enables_*`` case fails
+   * - ``reset-crossings``
+     - the RTL
+     - every crossing is accepted and every accepted entry is used
+   * - ``check-reset-crossings-case``
+     - as ``reset-crossings``
+     - the design passes, and every ``tests/cases/reset_crossings_*`` case
+       fails with its message
+   * - ``check-axi-reset-handshake-case``
+     - the RTL
+     - every sub-case passes on the design, and every
+       ``tests/cases/axi_reset_handshake_*`` case fails with its message
+   * - ``check-table-alone-case``
+     - the RTL
+     - every sub-case passes on the design, and every
+       ``tests/cases/table_alone_*`` case fails with its message
 
 The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``,
 ``tests/upset/run.sh``, ``tests/core_reset_write/run.sh``,
-``tests/enables/run.sh``) exit with 0 on
+``tests/enables/run.sh``, ``tests/reset_crossings/run.sh``,
+``tests/axi_reset_handshake/run.sh``, ``tests/table_alone/run.sh``) exit
+with 0 on
 a pass, 1 on a failed check and 2 when the check could not run, for
 example on a missing file, a patch that does not apply, a compile error,
 or a simulation that stops early or runs past its time-out (600 s for the
 shift and the enable monitor, 300 s for the reset run and the upsets,
-120 s for each bench run).
+120 s for each bench run and for each run of the handshake and table
+checks).
 A case of ``core-reset-write`` whose runs fail without its message also
 exits with 2. A case counts as caught only on exit status 1. The case
 targets run the design and the cases side by side, one process each, and

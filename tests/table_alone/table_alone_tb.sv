@@ -20,6 +20,8 @@ module table_alone_tb;
     localparam int WARM_ROUND_TRIP = 16;
     localparam int FILL_CYCLES = 600;
     localparam int RATE_WINDOW = 4000;
+    localparam int BOTH_SETTLE = 4000;
+    localparam int BOTH_WINDOW = 20000;
     localparam int WATCHDOG = 200000;
 
     // Reads take words 0 to 3 and writes words 4 to 7 of eight check
@@ -228,6 +230,8 @@ module table_alone_tb;
     // full-line writes, beats only for accepted commands
     int writes_accepted;
     int write_lines_sent;
+    int write_beats_accepted;
+    int write_beats_sent;
     int lines_owed;
     int beat;
     int write_index;
@@ -254,6 +258,8 @@ module table_alone_tb;
             arb_wd_par <= '0;
             writes_accepted <= 0;
             write_lines_sent <= 0;
+            write_beats_accepted <= 0;
+            write_beats_sent <= 0;
             lines_owed <= 0;
             beat <= 0;
             write_index <= 0;
@@ -265,6 +271,7 @@ module table_alone_tb;
                 writes_accepted <= writes_accepted + 1;
             end
             if (arb_wd_valid && arb_wd_ready) begin
+                write_beats_accepted <= write_beats_accepted + 1;
                 if (next_beat == 7) begin
                     next_beat = 0;
                     owed--;
@@ -274,6 +281,9 @@ module table_alone_tb;
             end
             lines_owed <= owed;
             beat <= next_beat;
+            if (sch_wd_valid && sch_wd_ready) begin
+                write_beats_sent <= write_beats_sent + 1;
+            end
             if (sch_wd_valid && sch_wd_ready && sch_wd_last) begin
                 write_lines_sent <= write_lines_sent + 1;
             end
@@ -513,10 +523,65 @@ module table_alone_tb;
         reads_on = 1'b0;
     endtask
 
+    // read and write rates at a fixed round trip, both directions busy
+    task automatic both_rate(input int trip, input int start_delay);
+        logic warm;
+        int   reads_before;
+        int   writes_before;
+        int   sent_before;
+        int   reads;
+        int   writes;
+        int   sent;
+        int   held;
+        int   most_held = 0;
+
+        fresh_reset();
+        warm_check_lines(warm);
+        if (!warm) begin
+            $display("rate: the check lines were not made resident");
+            return;
+        end
+        // The share of the table that reads settle at depends on the
+        // cycle in which both ports start, so the start can be moved.
+        round_trip = trip;
+        cycles(start_delay);
+        reads_on = 1'b1;
+        writes_on = 1'b1;
+        cycles(2 * trip + BOTH_SETTLE);
+
+        reads_before = read_beats_returned;
+        writes_before = write_beats_accepted;
+        sent_before = write_beats_sent;
+        repeat (BOTH_WINDOW) begin
+            cycles(1);
+            held = reads_accepted - read_lines_returned;
+            if (held > most_held) begin
+                most_held = held;
+            end
+        end
+        reads = read_beats_returned - reads_before;
+        writes = write_beats_accepted - writes_before;
+        sent = write_beats_sent - sent_before;
+        $display("rate both, %0d entries, round trip %0d, start delay %0d: %0d read and %0d write beats in %0d cycles, %.3f and %.3f beats a cycle, %0d write beats sent, at most %0d reads held",
+            REQ_ENTRIES, trip, start_delay, reads, writes, BOTH_WINDOW, real'(reads) / BOTH_WINDOW,
+            real'(writes) / BOTH_WINDOW, sent, most_held);
+        if (flagged_beats != 0) begin
+            $display("rate: %0d beats came back corrected or in error", flagged_beats);
+        end
+        reads_on = 1'b0;
+        writes_on = 1'b0;
+    endtask
+
     initial begin
         int trip;
+        int start_delay;
 
-        if ($value$plusargs("round_trip=%d", trip)) begin
+        if ($value$plusargs("both_round_trip=%d", trip)) begin
+            if (!$value$plusargs("start_delay=%d", start_delay)) begin
+                start_delay = 0;
+            end
+            both_rate(trip, start_delay);
+        end else if ($value$plusargs("round_trip=%d", trip)) begin
             read_rate(trip);
         end else begin
             reads_alone();
