@@ -327,7 +327,9 @@ The test command, which `.ci/run` calls on a clean checkout:
     make -j3 ci
 
 It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,coverage`,
-the write-buffer upset check and the core-reset write check with their
+the write-buffer upset check and the core-reset write check, the reset
+crossings of the RTL, the register write with `rst_n` falling around its
+handshake and the request table filled by one port alone, each with its
 bad cases, the constraint reader's check of the spare flip-flops' tied
 clock pins with its bad case, the flow through detailed placement, which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
@@ -342,7 +344,10 @@ Other targets: `make synth floorplan pdn spares gplace scan dplace place` for th
 flow stages, `make cts groute droute eco finish route check-trunk check-clock-open check-spares pin-table` for the
 later stages, `make spare-picture` for the picture of the spare islands,
 `make equiv-release-1.2 equiv-release-1.1` for the proofs against the
-earlier releases, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
+earlier releases (they hold at b9b5451, release 1.3, and not after the
+reset and request-table mends, so `make signoff` no longer runs them),
+`tests/table_alone/rate.sh` and `rate_both.sh` for the read rate against
+the round trip, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write reset-crossings` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
 `make power-split power-idle bank-slack gating-estimate` for the power
 by owner and with no traffic (after a sign-off run), `make arrival-ends
 worst-hold clock-picture picture-routed` for the ends of the register
