@@ -18,22 +18,19 @@ check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
 
-**Release 1.3 is built and passes sign-off with the renewed record,
-but its clean `make signoff` did not give SIGNOFF PASS.** Release 1.3
-adds 59 spare islands and a metal revision field to the base layers of
-release 1.2, so that a later functional fix can be made in metal alone.
-One `make signoff NUM_THREADS=8` from a clean checkout of a16ac4e, with
-an empty build folder and an empty home folder (route_r35,
-runs/route_r35.rst), built the design to GDS, and every project check
-passed with its bad cases caught. Its sign-off step passed 28 checks and
-failed one, the record, because the committed record was still release
-1.2's and the spares add 2.25% of cell area where the record allows 2%,
-so make exited with status 2. The record was then renewed from that
-build's final database (c8e83e2), and `signoff run --release` from this
-repository on it gives SIGNOFF PASS, 30 checks, with the lock (3 of 3)
-and the record (19 of 19) (runs/signoff_r35.rst). A clean `make
-signoff` of a commit that holds the renewed record has not been run.
-`signoff/pending` is empty.
+**Release 1.3 is signed off.** One `make signoff NUM_THREADS=8` from a
+clean checkout of b9b5451, with an empty build folder and an empty home
+folder, gave SIGNOFF PASS, 29 checks with the record (19 of 19), every
+project check passing with its bad cases caught, and make exit status 0
+(route_r36, runs/route_r36.rst). Release 1.3 adds 59 spare islands and a
+metal revision field to the base layers of release 1.2, so that a later
+functional fix can be made in metal alone. Its first clean build
+(route_r35, a16ac4e) failed the record alone, which was still release
+1.2's; the record was renewed from that build (c8e83e2), and
+`signoff run --release` from this repository on it gives SIGNOFF PASS,
+30 checks, with the lock (3 of 3) and the record (19 of 19)
+(runs/signoff_r35.rst). Every recorded figure of route_r36 equals
+route_r35's. `signoff/pending` is empty.
 
 The one RTL change of this release is `iecc_metal_revision`: the low
 byte of `ID` (still `0x1ECC_0100`) now comes from eight pairs of tie
@@ -57,7 +54,7 @@ builds from 53e2a76 and keeps its section.
 | outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.517 mV VDD, 0.632 mV VSS | a16ac4e, signoff_r35 |
 | trunk report and project checks | pass, every bad case caught | trunk 0 of 7,038 segments; every part of `make signoff` passed with its cases | a16ac4e, route_r35 |
 | bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants, 20 of 20 in control; 99.648% of lines, 98.973% of branches; gate-level 24 of 24 | a16ac4e, signoff_r35 |
-| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | not met: the clean build's sign-off failed the stale record alone (28 passed), make exit 2; `--release` with the renewed record: SIGNOFF PASS, 30 checks | a16ac4e, route_r35; c8e83e2, signoff_r35 |
+| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | route_r36: SIGNOFF PASS, 29 checks, record 19 of 19, make exit 0; `--release` with the lock: SIGNOFF PASS, 30 checks (route_r35's first clean build failed release 1.2's record alone) | b9b5451, route_r36; c8e83e2, signoff_r35 |
 
 ## Targets and results of release 1.2
 
@@ -188,12 +185,13 @@ and then the whole sign-off run.
 ## Release 1.3
 
 Release 1.3 is made from route_r35 with the flow, RTL and constraints of
-commit a16ac4e; its record is that of c8e83e2.
+commit a16ac4e; its record is that of c8e83e2, and route_r36 rebuilt it
+from b9b5451 with the same recorded figures.
 
 | run | release 1.2 (53e2a76) | release 1.3 (a16ac4e) |
 |---|---|---|
 | `signoff run --record` | SIGNOFF PASS, 29 checks with the lock (signoff_r32) | SIGNOFF PASS, 28 checks, in a clone without the lock (signoff_r35) |
-| `make signoff` from a clean checkout | route_r33: SIGNOFF PASS, record 19 of 19, make exits 0 | route_r35: 28 passed, record failed (release 1.2's record), every project check with its cases, make exits 2 |
+| `make signoff` from a clean checkout | route_r33: SIGNOFF PASS, record 19 of 19, make exits 0 | route_r36 (b9b5451): SIGNOFF PASS, 29 checks, record 19 of 19, make exits 0; route_r35 (a16ac4e): record failed (release 1.2's record) |
 | `signoff run --release` from this repository | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 (c8e83e2) |
 | setup / hold, sign-off (ns) | +0.260 / +0.056 | +0.342 / +0.055 |
 | power at the workload / idle (mW) | 65.843 / 43.497 | 66.092 / 43.667 |
@@ -215,8 +213,7 @@ A first start of the release build was stopped in global placement
 because the idle variant's design description lacked the new RTL file.
 Stages to GDS took 1 h 43 min at eight threads.
 
-Open in release 1.3: the clean `make signoff` with the renewed record
-(see above); R11-3, band A 24.1% and band B 46.7% of free row area at
+Open in release 1.3: R11-3, band A 24.1% and band B 46.7% of free row area at
 global placement, heights not changed; mutant 6 (`wbuf_access` never
 reset) survives, and the bench stays locked; R12-7, the clock tree's
 power: the gates split to 22 fF raised the routed power from 55.301 mW
