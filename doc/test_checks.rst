@@ -654,6 +654,13 @@ Limits
   the check. Sign-off's record run on route_r31 (signoff_r31) drew the
   same mutants with the same verdicts: 26 of 30 and 20 of 20, survivors
   3, 6, 16 and 23, and so did the record run on route_r32 (signoff_r32).
+* Release 1.4's reset and request-table mends change the draw again. In
+  the mutants check of ``make ci`` at commit 6ce33d0, 26 of 30 are caught
+  and 20 of 20 in control. The survivors are 5 (``wbuf_access`` never
+  reset, 6 in release 1.2's draw), 17 (the ``retry_to_lookup`` mutant, 16
+  above), 24 (``read_address``, 23 above) and 26 (``segment_full``, 4
+  above), each with the verdict given above. Mutant 5 of the table, on the
+  ``u_core_reset_reg_sync`` that release 1.4 removes, is no longer drawn.
 
 Results
 -------

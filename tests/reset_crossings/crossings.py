@@ -133,10 +133,13 @@ def view(bit):
     if not entry:
         return None
     if entry["reset"]:
-        # a first stage that a reset pin clears, with a constant input
+        # a first stage that a reset pin clears, whose input is a constant
+        # or that pin
         pins = changes(bit)
-        if entry["d"] in ("0", "1") and len(pins) == 1:
-            view_memo[bit] = next(iter(pins))
+        if len(pins) == 1:
+            pin = next(iter(pins))
+            if entry["d"] in ("0", "1") or inputs.get(entry["d"]) == pin:
+                view_memo[bit] = pin
         return view_memo[bit]
     sources = cone([entry["d"]])
     if len(sources) == 1:
