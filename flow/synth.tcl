@@ -29,9 +29,14 @@ set sources {}
 foreach name [dict get $design files] {
   lappend sources [file join $source_dir $name]
 }
-read_slang --top $top -G REQ_ENTRIES=$::env(REQ_ENTRIES) {*}$sources
+read_slang --keep-hierarchy --top $top -G REQ_ENTRIES=$::env(REQ_ENTRIES) {*}$sources
 
+# The reset synchronizers stay modules of their own until mapping is done.
+# Flattened first, two first stages on one clock and pin are equal cells
+# and merge into one that feeds both second stages, which sign-off's
+# crossing check refuses.
 hierarchy -check -top $top
+setattr -mod -set keep_hierarchy 1 iecc_reset_sync* iecc_reset_seen*
 synth -top $top -flatten -noabc
 opt -purge
 
@@ -69,6 +74,9 @@ close $channel
 abc -liberty $cell_lib(slow) {*}$dont_use_args -dont_use sg13g2_tie* \
   -script $abc_script -constr $constraints -D $period_ps
 
+setattr -mod -unset keep_hierarchy iecc_reset_sync* iecc_reset_seen*
+flatten
+hierarchy -top $top
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -9,16 +9,12 @@ module iecc_reset_seen (
     logic stage2;
 
     // The first stage holds a short pulse until the next edge. The second
-    // has no reset, so the output falls and rises only at clock edges. The
-    // first stage takes the pin as its data, where a constant would do, so
-    // that synthesis cannot merge it with the first stage of a reset
-    // synchronizer on the same clock and pin; a merged stage would feed two
-    // flip-flops.
+    // has no reset, so the output falls and rises only at clock edges.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             stage1 <= 1'b0;
         end else begin
-            stage1 <= reset_n;
+            stage1 <= 1'b1;
         end
     end
 
