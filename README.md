@@ -18,6 +18,38 @@ check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
 
+**Release 1.4 is not signed off.** It mends three faults of release
+1.3's RTL, each with a check in `make ci` that fails on release 1.3 and
+passes now (runs/mends_r37.rst, doc/design_review.rst R13-1 to R13-3): a
+fall of `rst_n` just before a register write's handshake edge could hang
+the AXI4-Lite write channel, a command port working alone got only
+`REQ_ENTRIES - 1` entries of the request table, and resets reached the
+logs, the injection masks and `axi_rdata` between clock edges. Its first
+build, one `make signoff NUM_THREADS=8` from a clean checkout of 531319c
+(route_r37, runs/route_r37.rst), passed every project check with its
+bad cases and 27 sign-off checks, and failed two: crossings, because
+synthesis merged the first stages of two reset synchronizers on
+`reg_clk`, and the record, which is release 1.3's (the exceptions now
+have 18 endpoints against 20, and the wire length rose by 2.3%). make
+exited with status 2. The merge is mended in synthesis at 8b255a7, whose
+netlist keeps the two stages apart; that commit has not been built to
+GDS or signed off. Its next steps are a build, `signoff run --record` on
+it, and one clean `make signoff` of the commit with the renewed record.
+`signoff/pending` is empty.
+
+| release 1.4 target | required | measured at 531319c (layout figures from route_r37) |
+|---|---|---|
+| write handshake across a core reset | master and slave see the same handshake, one B response per write, outputs only at `reg_clk` edges | `tests/axi_reset_handshake` 13 of 13 (release 1.3: 7 of 13), case caught |
+| request table with one port alone | every entry; reads alone at full rate for an entry lifetime of 8 x `REQ_ENTRIES` cycles | 16 of 16 and 48 of 48 reads, 16 of 16 writes (32 of 48 at the write buffer's slots); full rate up to a round trip of 107 cycles at 16 entries (release 1.3: 99) |
+| reset crossings | none but those accepted with a reason | 47, all accepted (release 1.3: 59 not accepted) |
+| setup / hold | not below +0.16 ns / not negative | +0.266 ns slow; +0.036 ns fast, +0.134 typical, +0.098 slow |
+| power at the workload | at most 66.50 mW | 65.924 mW; idle 43.631 mW; leakage 0.014 mW |
+| bench, mutants, coverage | locked bench, locked bars | 15 of 15; 26 of 30, 20 of 20; 99.653% of lines, 98.500% of branches |
+| sign-off | clean `make signoff` gives SIGNOFF PASS | not met: crossings and record failed at 531319c; 8b255a7 not built |
+
+Release 1.3, below, is the signed-off layout, and it carries the faults
+that release 1.4 mends.
+
 **Release 1.3 is signed off.** One `make signoff NUM_THREADS=8` from a
 clean checkout of b9b5451, with an empty build folder and an empty home
 folder, gave SIGNOFF PASS, 29 checks with the record (19 of 19), every
@@ -150,8 +182,9 @@ unread, and the integration document.
 **RTL freeze** is declared from commit 5a6a958 on. The RTL has changed
 once since, at commit 0a0967c, for the two faults of the second design
 review (DR-20 and DR-21). Release 1.1 changed no RTL. Release 1.2
-changed it for the bank clock gates (from 512f46d), and release 1.3 for
-the metal revision (173e2a6).
+changed it for the bank clock gates (from 512f46d), release 1.3 for
+the metal revision (173e2a6), and release 1.4 for the reset and
+request-table mends (ef20930, 531319c).
 
 Closed since release 1.0:
 
