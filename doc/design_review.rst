@@ -128,7 +128,9 @@ the reason in the row.
      - moderate
      - The interface states the bound, and 32 entries is preferred. At
        the 16 entries in use, each kind keeps a quarter of the table in
-       reserve instead of a fixed half, so reads may hold 12 entries.
+       reserve instead of a fixed half, so reads may take entries beyond
+       half the table, though they are sure only of their reserve
+       (R13-4).
      - ``test=workload``. It passes with 1.000 read beats a cycle at 16
        entries (commit 45048c6).
      - passes
