@@ -35,8 +35,14 @@ pin as its data (dbc7c3c); its synthesis kept the stages apart, but its
 testbench run can tell. The merge is a matter of synthesis, so 8b255a7
 keeps ``iecc_reset_sync`` and ``iecc_reset_seen`` as modules through
 mapping and flattens afterwards, with the RTL of 531319c. Its synthesis
-has 42,511 cells and 7,224 flip-flops, with the two first stages apart. It
-has not been built to GDS.
+has 42,511 cells and 7,224 flip-flops, with the two first stages apart.
+Sign-off's crossings check, run alone on the placed database of each
+(``signoff run ... -D final_odb=build/larache_iecc/6_dplace.odb --only
+crossings``), fails route_r37's with the line above and passes 8b255a7's
+(route_r38, 3 of 3 items). 8b255a7 passed ``.ci/run`` on a clean clone
+with an empty home folder (1,062 s), mutants 26 of 30 and 20 of 20 with
+survivors 5, 17, 24 and 26. It has not been built to GDS: route_r38 was
+stopped before detailed routing (runs/route_r38.rst).
 
 The record is release 1.3's. The mends remove two endpoints of the reset
 exceptions (``u_core_reset_reg_sync`` is gone), and the wire length rose by
