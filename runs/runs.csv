@@ -133,3 +133,4 @@ views_r35,2026-12-25,a16ac4e,views,,,,,,,49473,,"make views check-views NUM_THRE
 power_r35,2026-12-25,a16ac4e,power,,,,,,,49463,,"release 1.2 and 1.3 side by side: 66.092 mW against 65.843 at the workload, 43.667 against 43.497 idle; spare islands under 0.5 uW (1,416 cells); leakage 0.014 mW in both"
 route_r36,2026-12-26,b9b5451,signoff,0.342,,0.055,0,0,957016,49463,54.0,"clean make signoff NUM_THREADS=8 of release 1.3 with the renewed record: SIGNOFF PASS, 29 checks, record 19 of 19, every project check passes with its cases, make exit 0; 3 h 21 min beside route_r37; figures equal to route_r35's record"
 route_r37,2026-12-26,531319c,signoff,0.266,,0.036,0,0,967260,,,"release 1.4's first build, clean make signoff NUM_THREADS=8: every project check passes with its cases (reset crossings, write handshake, table fill included); sign-off 27 passed, crossings FAIL (u_reg_reset_seen.stage1 merged with u_reg_reset_sync.stage1 by synthesis), record FAIL (release 1.3's: excepted endpoints 18 against 20, wire length +2.3%); make exit 2; power 65.924 mW, 946,170 um2 without spares"
+route_r38,2026-12-26,8b255a7,droute,-0.040,-0.38,0.050,0,,,,,"clean make signoff NUM_THREADS=12 of 8b255a7 (synchronizers kept apart in synthesis), stopped by hand in 9_droute after its main router run ended with 0 violations; figures of the global route after repair; sign-off crossings on its placed database PASS 3 of 3; GDS and sign-off not reached"
