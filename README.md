@@ -32,8 +32,9 @@ synthesis merged the first stages of two reset synchronizers on
 `reg_clk`, and the record, which is release 1.3's (the exceptions now
 have 18 endpoints against 20, and the wire length rose by 2.3%). make
 exited with status 2. The merge is mended in synthesis at 8b255a7, whose
-netlist keeps the two stages apart; that commit has not been built to
-GDS or signed off. Its next steps are a build, `signoff run --record` on
+netlist keeps the two stages apart and passes sign-off's crossings check
+on its placed database; its build (route_r38) was stopped in detailed
+routing, so that commit has not been built to GDS or signed off. Its next steps are a build, `signoff run --record` on
 it, and one clean `make signoff` of the commit with the renewed record.
 `signoff/pending` is empty.
 
