@@ -439,15 +439,17 @@ not that of a named register as with the early leaves of release 1.1.
 route_r31, built before the fix of R12-3, had the same ends and figures
 within 8 ps.
 
-Release 1.3 builds the same tree on its own placement, with the spare
-islands fixed among the cells and their clock pins tied low, so no spare
-is a sink. On route_r35's final database (a16ac4e, flow's extraction)
-the ``core_clk`` registers see 1.316 to 1.712 ns at the slow corner
-(mean 1.478 ns) and 0.582 to 0.796 ns at the fast one (mean 0.660 ns),
-a register skew of 0.396 and 0.214 ns, port registers within 0.139 and
-0.068 ns of the mean, and a largest clock transition of 0.188 and
-0.125 ns. The tree has 3,195 clock nets, 865 of them trunk nets, and
-1,760 gates and copies.
+Releases 1.3 and 1.4 build the same tree on their own placements, with
+the spare islands fixed among the cells and their clock pins tied low, so
+no spare is a sink. On route_r38's final database (release 1.4, 8b255a7,
+flow's extraction) the ``core_clk`` registers see 1.359 to 1.657 ns at
+the slow corner (mean 1.497 ns) and 0.599 to 0.752 ns at the fast one
+(mean 0.672 ns). That is a register skew of 0.298 and 0.153 ns, port
+registers within 0.119 and 0.067 ns of the mean, and a largest clock
+transition of 0.181 and 0.137 ns. The tree has 3,243 clock nets, 863 of
+them trunk nets, and 1,833 gates and copies. Release 1.3 (route_r35,
+a16ac4e) had a register skew of 0.396 and 0.214 ns, and 3,195 clock
+nets, 865 trunk nets and 1,760 gates and copies.
 
 Power of the tree
 ~~~~~~~~~~~~~~~~~
