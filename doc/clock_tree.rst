@@ -469,9 +469,9 @@ tried.
 .. image:: clock_gates.png
 
 The picture (``make clock-picture``, ``flow/clock_places.tcl`` and
-``flow/clock_picture.py`` on release 1.3's final database, route_r35)
-shows where the 1,760 bank clock gates (red), 570 leaf buffers (green)
-and 863 trunk buffers (blue) sit, each drawn as an 8 um square, with the macros in
+``flow/clock_picture.py`` on release 1.4's final database, route_r38)
+shows where the 1,833 bank clock gates (red), 547 leaf buffers (green)
+and 861 trunk buffers (blue) sit, each drawn as an 8 um square, with the macros in
 grey. North is at the top: band B, between rows N and M2, holds most of
 the gates; band A, between rows M1 and S, holds fewer cells, a larger
 share of its clock cells being free leaves; a row of gates sits in the
