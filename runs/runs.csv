@@ -133,4 +133,6 @@ views_r35,2026-12-25,a16ac4e,views,,,,,,,49473,,"make views check-views NUM_THRE
 power_r35,2026-12-25,a16ac4e,power,,,,,,,49463,,"release 1.2 and 1.3 side by side: 66.092 mW against 65.843 at the workload, 43.667 against 43.497 idle; spare islands under 0.5 uW (1,416 cells); leakage 0.014 mW in both"
 route_r36,2026-12-26,b9b5451,signoff,0.342,,0.055,0,0,957016,49463,54.0,"clean make signoff NUM_THREADS=8 of release 1.3 with the renewed record: SIGNOFF PASS, 29 checks, record 19 of 19, every project check passes with its cases, make exit 0; 3 h 21 min beside route_r37; figures equal to route_r35's record"
 route_r37,2026-12-26,531319c,signoff,0.266,,0.036,0,0,967260,,,"release 1.4's first build, clean make signoff NUM_THREADS=8: every project check passes with its cases (reset crossings, write handshake, table fill included); sign-off 27 passed, crossings FAIL (u_reg_reset_seen.stage1 merged with u_reg_reset_sync.stage1 by synthesis), record FAIL (release 1.3's: excepted endpoints 18 against 20, wire length +2.3%); make exit 2; power 65.924 mW, 946,170 um2 without spares"
-route_r38,2026-12-26,8b255a7,droute,-0.040,-0.38,0.050,0,,,,,"clean make signoff NUM_THREADS=12 of 8b255a7 (synchronizers kept apart in synthesis), stopped by hand in 9_droute after its main router run ended with 0 violations; figures of the global route after repair; sign-off crossings on its placed database PASS 3 of 3; GDS and sign-off not reached"
+route_r38,2026-12-26,8b255a7,route,0.140,0.00,-0.010,0,0,969385,49959,54.4,"make signoff NUM_THREADS=12 in a fresh clone of 8b255a7 stopped by hand in 9_droute at 08:00; make route NUM_THREADS=12 in the same clone from 08:18 reran both detailed-route sessions and every later stage, GDS at 09:28, exit 0 (a working build, not a clean one); flow's extraction: setup +0.140, hold +0.015 fast in function, -0.010 removal of rst_n in shift at the fast corner (sign-off +0.025); skew 0.298/0.153 ns; MD5 final.odb 47cf5c4c, final.def 00dae2cb"
+signoff_r38,2026-12-26,66884e2,signoff,0.177,,0.025,,0,969385,49959,54.4,"record run on route_r38 in its clone SIGNOFF PASS 28 (record written, 66884e2); release run from the repository at 66884e2 SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 66.562 mW, clock-pin transition 110.3 ps, IR 0.534/0.594 mV; mutants 26/30 and 20/20, coverage 99.653/98.500"
+views_r38,2026-12-26,66884e2,views,,,,,,,49969,,"make views check-views NUM_THREADS=2 in a second clone on a copy of route_r38's build folder: no stage rebuilt; LEF 530 pins; netlist 49969 cells; Liberty 1586 (function) and 1592 (shift) tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
