@@ -136,3 +136,4 @@ route_r37,2026-12-26,531319c,signoff,0.266,,0.036,0,0,967260,,,"release 1.4's fi
 route_r38,2026-12-26,8b255a7,route,0.140,0.00,-0.010,0,0,969385,49959,54.4,"make signoff NUM_THREADS=12 in a fresh clone of 8b255a7 stopped by hand in 9_droute at 08:00; make route NUM_THREADS=12 in the same clone from 08:18 reran both detailed-route sessions and every later stage, GDS at 09:28, exit 0 (a working build, not a clean one); flow's extraction: setup +0.140, hold +0.015 fast in function, -0.010 removal of rst_n in shift at the fast corner (sign-off +0.025); skew 0.298/0.153 ns; MD5 final.odb 47cf5c4c, final.def 00dae2cb"
 signoff_r38,2026-12-26,66884e2,signoff,0.177,,0.025,,0,969385,49959,54.4,"record run on route_r38 in its clone SIGNOFF PASS 28 (record written, 66884e2); release run from the repository at 66884e2 SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 66.562 mW, clock-pin transition 110.3 ps, IR 0.534/0.594 mV; mutants 26/30 and 20/20, coverage 99.653/98.500"
 views_r38,2026-12-26,66884e2,views,,,,,,,49969,,"make views check-views NUM_THREADS=2 in a second clone on a copy of route_r38's build folder: no stage rebuilt; LEF 530 pins; netlist 49969 cells; Liberty 1586 (function) and 1592 (shift) tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
+route_r39,2026-12-26,66884e2,signoff,0.177,,0.025,0,0,969385,49959,54.4,"release build of 1.4: make signoff NUM_THREADS=12 once in a fresh clone with an empty build and home folder, nothing moved; SIGNOFF PASS, 29 checks, record 19 of 19, every project check passes with its cases (reset crossings 47 accepted, write handshake 13 of 13, table fill 8 of 8, idle 44.171 mW); make exit 0; 2 h 46 min, stages to GDS 1 h 39 min; every stage database, final.odb and final.def equal to route_r38's"

@@ -12,44 +12,60 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.3, run route_r35
+The picture shows the routed design of release 1.4, run route_r38
 (flow/picture.py, `make picture-routed`), north at the top: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
 
-**Release 1.4 is not signed off.** It mends three faults of release
-1.3's RTL, each with a check in `make ci` that fails on release 1.3 and
-passes now (runs/mends_r37.rst, doc/design_review.rst R13-1 to R13-3): a
-fall of `rst_n` just before a register write's handshake edge could hang
-the AXI4-Lite write channel, a command port working alone got only
-`REQ_ENTRIES - 1` entries of the request table, and resets reached the
-logs, the injection masks and `axi_rdata` between clock edges. Its first
-build, one `make signoff NUM_THREADS=8` from a clean checkout of 531319c
-(route_r37, runs/route_r37.rst), passed every project check with its
-bad cases and 27 sign-off checks, and failed two: crossings, because
-synthesis merged the first stages of two reset synchronizers on
-`reg_clk`, and the record, which is release 1.3's (the exceptions now
-have 18 endpoints against 20, and the wire length rose by 2.3%). make
-exited with status 2. The merge is mended in synthesis at 8b255a7, whose
-netlist keeps the two stages apart and passes sign-off's crossings check
-on its placed database; its build (route_r38) was stopped in detailed
-routing, so that commit has not been built to GDS or signed off. Its next steps are a build, `signoff run --record` on
-it, and one clean `make signoff` of the commit with the renewed record.
-`signoff/pending` is empty.
+**Release 1.4 is signed off.** One `make signoff NUM_THREADS=12` from a
+clean checkout of 66884e2, with an empty build folder and an empty home
+folder, gave SIGNOFF PASS, 29 checks with the record (19 of 19), every
+project check passing with its bad cases caught, and make exit status 0
+(route_r39, runs/route_r39.rst). Every stage database and the final
+database are byte for byte those of route_r38, and the GDS differs only
+in its header dates. The record is that of route_r38, a working build of
+8b255a7 (the same flow and RTL) carried to GDS, and
+`signoff run --release` from this repository on route_r38's final
+database gives SIGNOFF PASS, 30 checks, with the lock (3 of 3) and the
+record (19 of 19) (runs/signoff_r38.rst). `signoff/pending` is empty.
 
-| release 1.4 target | required | measured at 531319c (layout figures from route_r37) |
-|---|---|---|
-| write handshake across a core reset | master and slave see the same handshake, one B response per write, outputs only at `reg_clk` edges | `tests/axi_reset_handshake` 13 of 13 (release 1.3: 7 of 13), case caught |
-| request table with one port alone | every entry; reads alone at full rate for an entry lifetime of 8 x `REQ_ENTRIES` cycles | 16 of 16 and 48 of 48 reads, 16 of 16 writes (32 of 48 at the write buffer's slots); full rate up to a round trip of 107 cycles at 16 entries (release 1.3: 99) |
-| reset crossings | none but those accepted with a reason | 47, all accepted (release 1.3: 59 not accepted) |
-| setup / hold | not below +0.16 ns / not negative | +0.266 ns slow; +0.036 ns fast, +0.134 typical, +0.098 slow |
-| power at the workload | at most 66.50 mW | 65.924 mW; idle 43.631 mW; leakage 0.014 mW |
-| bench, mutants, coverage | locked bench, locked bars | 15 of 15; 26 of 30, 20 of 20; 99.653% of lines, 98.500% of branches |
-| sign-off | clean `make signoff` gives SIGNOFF PASS | not met: crossings and record failed at 531319c; 8b255a7 not built |
+Release 1.4 mends three faults of release 1.3's RTL, each with a check in
+`make ci` that fails on release 1.3 and passes now (runs/mends_r37.rst,
+doc/design_review.rst R13-1 to R13-3): a fall of `rst_n` just before a
+register write's handshake edge could hang the AXI4-Lite write channel,
+a command port working alone got only `REQ_ENTRIES - 1` entries of the
+request table, and resets reached the logs, the injection masks and
+`axi_rdata` between clock edges. Synthesis keeps the reset synchronizers
+as modules until they are mapped, so that the first stages of two
+synchronizers on `reg_clk` stay apart, as sign-off's crossings check
+requires. The first build of the mends, route_r37 at 531319c, failed that
+check because flat synthesis had merged them (runs/route_r37.rst).
 
-Release 1.3, below, is the signed-off layout, and it carries the faults
-that release 1.4 mends.
+The table holds release 1.4 to release 1.3's bars. Two of them are
+missed: power at the workload by 0.062 mW (0.09%) and the logic area
+without spares by 1,600 um2 (0.17%). Against route_r37, which had the
+same RTL, synthesis gave 1,737 um2 more and the tree stage 23 more gate
+copies, and the clock power rose by 0.54 mW (runs/signoff_r38.rst).
+No change was made to recover either figure.
+
+| release 1.4 target | required | measured | commit, run |
+|---|---|---|---|
+| write handshake across a core reset | master and slave see the same handshake, one B response per write, outputs only at `reg_clk` edges | `tests/axi_reset_handshake` 13 of 13 (release 1.3: 7 of 13), case caught | 66884e2, route_r39; mends_r37 |
+| request table with one port alone | every entry; reads alone at full rate for an entry lifetime of 8 x `REQ_ENTRIES` cycles | 16 of 16 and 48 of 48 reads, 16 of 16 writes (32 of 48 at the write buffer's slots); full rate up to a round trip of 107 cycles at 16 entries (release 1.3: 99) | 66884e2, route_r39 (entries); 531319c, mends_r37 (rate) |
+| reset crossings | none but those accepted with a reason; sign-off's crossings check passes | 47, all accepted (release 1.3: 59 not accepted); crossings 3 of 3 | 66884e2, route_r39, signoff_r38 |
+| setup | not below +0.16 ns in sign-off, slow corner (release 1.3's bar) | +0.177 ns (release 1.3: +0.342) | 8b255a7, signoff_r38; route_r39 |
+| hold, recovery, removal, clock gating | not negative at every corner | hold +0.028 ns fast, +0.124 typical, +0.089 slow; recovery +1.614 ns, removal +0.688 ns slow; smallest +0.025 ns, removal of `rst_n` in shift at the fast corner; ten worst hold paths in runs/signoff_r38.rst | 8b255a7, signoff_r38; route_r39 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast (routed, flow's extraction) | 0.298 ns and 0.153 ns (release 1.3: 0.396 and 0.214) | 8b255a7, route_r38; route_r39 |
+| power at the workload | at most 66.50 mW (release 1.3's bar) | not met: 66.562 mW (release 1.3: 66.092); idle 44.171 mW (43.667); leakage 0.014 mW | 8b255a7, signoff_r38; route_r39 |
+| standard-cell area | logic cells without spares at most 946,696 um2 (release 1.3's bar) | not met: 948,296 um2 without the spares, 21,089 um2 of spares, 969,385 um2 in all; 54.4% of the core with the macros against the outline's 52% | 8b255a7, route_r38; route_r39 |
+| outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.534 mV VDD, 0.594 mV VSS | 8b255a7, signoff_r38 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,022 segments; every part of `make signoff` passed with its cases | 66884e2, route_r39 |
+| bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants, 20 of 20 in control; 99.653% of lines, 98.500% of branches; gate-level 24 of 24 | 66884e2, route_r39, signoff_r38 |
+| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | route_r39: SIGNOFF PASS, 29 checks, record 19 of 19, make exit 0; `--release` with the lock: SIGNOFF PASS, 30 checks | 66884e2, route_r39; signoff_r38 |
+
+Release 1.3, below, carries the faults that release 1.4 mends, and stays
+buildable from b9b5451.
 
 **Release 1.3 is signed off.** One `make signoff NUM_THREADS=8` from a
 clean checkout of b9b5451, with an empty build folder and an empty home
