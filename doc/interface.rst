@@ -518,7 +518,7 @@ The register side samples ``rst_n`` at ``reg_clk`` edges, through a
 two-stage synchronizer, so the write readies, ``CHECK_BASE`` and the arms
 change only at those edges, and the master and the block always see the
 same handshake. The fall is sampled at the first ``reg_clk`` edge after
-it, or at the second if it meets the first edge's setup time. A write
+it, or at the second if it misses the first edge's setup time. A write
 whose handshake is at that edge, the only one that can follow the fall,
 is answered OKAY and written after the release. A write taken at an
 earlier edge is written, and the reset then clears ``CHECK_BASE`` and the

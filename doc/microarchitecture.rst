@@ -497,7 +497,7 @@ reserve, leave one free. The last free entry goes to the kind that has a
 command waiting, and alternates between the two only while both have, or
 neither, so a port working alone takes every entry. Write commands sent ahead of their beats thus
 cannot take the entries that reads need, and reads, which hold an entry
-for the round trip and about 22 more cycles, may take what writes (about
+for longer than the round trip (Sizes), may take what writes (about
 30 cycles an entry) leave. A fixed half split held reads to 8 of 16
 entries and the workload to 0.836 beats a cycle.
 
@@ -580,8 +580,8 @@ commands between issue and acceptance. The skid buffers of the ready inputs
 hold two transfers, and those behind a macro read hold three. The age
 matrix holds ``REQ_ENTRIES (REQ_ENTRIES - 1) / 2`` bits.
 
-At full rate a read holds its entry for the scheduler round trip plus about
-22 cycles of issue, return and delivery, and a write for about 30 cycles
+At full rate a read holds its entry for the scheduler round trip plus 21
+cycles of issue, return and delivery, and a write for about 30 cycles
 from its command to its check word. Reads alone at 16 entries hold full
 rate up to a round trip of 107 cycles, 16 x 8 less 21. With both ports
 busy, reads are sure of their reserve of ``REQ_ENTRIES / 4`` entries and

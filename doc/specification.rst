@@ -200,11 +200,12 @@ the inputs of every macro are padded with delay cells.
 Sizes
 -----
 
-Each buffer has 32 line slots, so a read, which holds its read-return
-slot from issue until its last beat leaves the buffer, keeps full rate for
-a round trip of up to 242 cycles at any ``REQ_ENTRIES``, 32 x 8 cycles
-less the slot's cycles of issue and delivery (Larache-IECC interface,
-Throughput and latency). ``REQ_ENTRIES`` is planned at 32, with 16 to 48
+Each buffer has 32 line slots. A read holds its read-return slot from
+issue until its last beat leaves the buffer, so the slots bound the round
+trip at full rate to 242 cycles, 32 x 8 cycles less the slot's cycles of
+issue and delivery. Up to 32 entries the request table bounds it lower, at
+8 x ``REQ_ENTRIES`` less 21 cycles, or 107 cycles at 16 entries
+(Larache-IECC interface, Throughput and latency). ``REQ_ENTRIES`` is planned at 32, with 16 to 48
 accepted. It is set from the cell count of the first synthesis to come
 nearest the estimate of about 31,000 cells, with 32 preferred, because
 entries above 32 add capacity for mixed traffic and misses but do not
