@@ -7,12 +7,14 @@ ENABLES_CASE_DIR = $(OUT_DIR)/enables_cases
 RESET_CROSSINGS_DIR = $(OUT_DIR)/reset_crossings
 AXI_RESET_DIR = $(OUT_DIR)/axi_reset_handshake
 TABLE_ALONE_DIR = $(OUT_DIR)/table_alone
+TABLE_BOTH_DIR = $(OUT_DIR)/table_both
 SCAN_CHAINS = $(OUT_DIR)/5_scan_chains.txt
 
 .PHONY: scan-sim check-scan-sim-case xcheck check-xcheck-case upset check-upset-case
 .PHONY: core-reset-write check-core-reset-write-case
 .PHONY: enables check-enables-case
 .PHONY: reset-crossings check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case
+.PHONY: check-table-both-case
 
 # scan shift through every chain of the placed database
 scan-sim: $(DPLACE_DB)
@@ -102,3 +104,7 @@ check-axi-reset-handshake-case:
 # one command port alone fills the request table
 check-table-alone-case:
 	$(call check_cases,$(TABLE_ALONE_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh table_alone,$(wildcard tests/cases/table_alone_*.patch))
+
+# both command ports busy, rate and read ages
+check-table-both-case:
+	$(call check_cases,$(TABLE_BOTH_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh table_both,$(wildcard tests/cases/table_both_*.patch))

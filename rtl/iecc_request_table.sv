@@ -33,8 +33,8 @@ module iecc_request_table #(
     output logic [ENTRY_BITS-1:0] issue_entry,
     input  logic                  issue_taken,
     input  logic [4:0]            issue_rbuf_slot,
-    input  logic                  read_room,
-    input  logic                  write_room,
+    input  logic [5:0]            read_slots,
+    input  logic [2:0]            write_slots,
 
     input  logic                  read_unpin,
     input  logic [4:0]            read_unpin_slot,
@@ -228,6 +228,7 @@ module iecc_request_table #(
     logic [ENTRY_BITS:0]          free_count;
     logic signed [ENTRY_BITS+2:0] space;
     logic                         turn;
+    logic                         turn_next;
     logic [ENTRY_BITS:0]          read_entries;
     logic [ENTRY_BITS:0]          write_entries;
     logic                         read_wanted;
@@ -283,7 +284,27 @@ module iecc_request_table #(
 
     assign write_last = (command_wanted == read_wanted) ? turn : command_wanted;
     assign read_last = (command_wanted == read_wanted) ? !turn : read_wanted;
-    assign command_space = write_share && ((space >= 2) || ((space == 1) && write_last));
+
+    // While reads wait, only a few write commands may be ahead of their
+    // beats. Writes offered long before their beats would otherwise hold the
+    // entries that reads need for the round trip.
+    localparam int WRITE_AHEAD = 3;
+    logic [5:0] beats_awaited;
+    logic       write_ahead;
+
+    assign write_ahead = !read_wanted || ((beats_awaited + {4'd0, command_backlog}) < 6'(WRITE_AHEAD));
+
+    // The last free entry passes to the other kind only once it is given
+    // out. Entries free at the period of the lines, so a turn that flipped
+    // every cycle would give it to the same kind each time.
+    logic read_award;
+    logic write_award;
+
+    assign read_award = (read_after <= 2'd1) && read_share;
+    assign write_award = write_share && write_ahead;
+    assign turn_next = ((space == 1) && (command_wanted == read_wanted) && (turn ? write_award : read_award)) ? !turn : turn;
+
+    assign command_space = write_share && write_ahead && ((space >= 2) || ((space == 1) && write_last));
 
     // the free entry is chosen a cycle ahead, leaving out the one taken now
     logic [63:0] free_bits;
@@ -322,6 +343,7 @@ module iecc_request_table #(
             allocate_valid <= 1'b0;
             free_count <= (ENTRY_BITS+1)'(N);
             turn <= 1'b0;
+            beats_awaited <= 6'd0;
             read_entries <= '0;
             write_entries <= '0;
             read_wanted <= 1'b0;
@@ -334,7 +356,8 @@ module iecc_request_table #(
             end
             read_count <= read_count + {1'b0, read_push} - {1'b0, read_pop};
             arb_rc_ready <= (read_after <= 2'd1) && read_share && ((space >= 2) || ((space == 1) && read_last));
-            turn <= !turn;
+            turn <= turn_next;
+            beats_awaited <= beats_awaited + {5'd0, command_take} - {5'd0, line_done};
             read_wanted <= arb_rc_valid;
 
             if (command_accept && read_push) begin
@@ -749,6 +772,21 @@ module iecc_request_table #(
         end
     end
 
+    // An entry is picked only while a read-return slot or an egress queue
+    // place is left for it beside the commands already picked and offered.
+    // An offer that waited for one would hold back the other kind.
+    logic       pick_write;
+    logic [1:0] staged_reads;
+    logic [1:0] staged_writes;
+    logic       read_room;
+    logic       write_room;
+
+    assign pick_write = phase[pick_entry] == WRITE_FULL;
+    assign staged_reads = {1'b0, offer_valid && !issue_write} + {1'b0, pick_valid && !pick_write};
+    assign staged_writes = {1'b0, offer_valid && issue_write} + {1'b0, pick_valid && pick_write};
+    assign read_room = read_slots > {4'd0, staged_reads};
+    assign write_room = write_slots > {1'b0, staged_writes};
+
     // round-robin issue
     logic [N-1:0]          issue_ready;
     logic [ENTRY_BITS-1:0] issue_pointer;
@@ -800,7 +838,10 @@ module iecc_request_table #(
             if (!pick_valid || !offer_valid || issue_taken) begin
                 pick_valid <= issue_found;
                 pick_entry <= issue_choice;
-                if (issue_found) begin
+                // A pick made while reads are barred leaves the pointer, or
+                // a write below it would send the pointer back past reads
+                // that wait for a slot, and the highest entries would starve.
+                if (issue_found && read_room) begin
                     issue_pointer <= issue_choice;
                 end
             end
@@ -808,7 +849,7 @@ module iecc_request_table #(
                 offer_valid <= pick_valid;
                 offer_entry <= pick_entry;
                 issue_valid <= pick_valid;
-                issue_write <= phase[pick_entry] == WRITE_FULL;
+                issue_write <= pick_write;
                 issue_merge <= phase[pick_entry] == WRITE_PARTIAL;
                 issue_slot <= key[pick_entry][4:0];
                 issue_id <= key[pick_entry];

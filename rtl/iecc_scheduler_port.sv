@@ -30,8 +30,8 @@ module iecc_scheduler_port #(
     input  logic [ENTRY_BITS-1:0] issue_entry,
     output logic                  issue_taken,
     output logic [4:0]            issue_rbuf_slot,
-    output logic                  read_room,
-    output logic                  write_room,
+    output logic [5:0]            read_slots,
+    output logic [2:0]            write_slots,
 
     input  logic                  miss_valid,
     input  logic                  miss_write,
@@ -141,8 +141,9 @@ module iecc_scheduler_port #(
 
     assign command_room = command_count <= 2'd1;
     assign rbuf_room = rbuf_free_count != 6'd0;
-    assign read_room = rbuf_room;
-    assign write_room = queue_room;
+    // a slot released now counts at once, so that its next read is picked
+    // in the same cycle
+    assign read_slots = rbuf_free_count + {5'd0, return_release} + {5'd0, merge_release};
     assign miss_taken = miss_valid && command_room && (!miss_write || queue_room);
     assign issue_taken = issue_valid && !miss_valid && command_room && (issue_write ? queue_room : rbuf_room);
     assign command_push = miss_taken || issue_taken;
@@ -338,6 +339,7 @@ module iecc_scheduler_port #(
     logic                  write_accept;
 
     assign queue_room = queue_count != 3'd4;
+    assign write_slots = 3'd4 - queue_count;
     assign queue_push = command_push && push_write;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -178,8 +178,8 @@ module larache_iecc #(
     logic [ENTRY_BITS-1:0] issue_entry;
     logic                  issue_taken;
     logic [4:0]            issue_rbuf_slot;
-    logic                  read_room;
-    logic                  write_room;
+    logic [5:0]            read_slots;
+    logic [2:0]            write_slots;
 
     // check-line cache
     logic                  lookup_valid;
@@ -394,8 +394,8 @@ module larache_iecc #(
         .issue_entry         (issue_entry),
         .issue_taken         (issue_taken),
         .issue_rbuf_slot     (issue_rbuf_slot),
-        .read_room           (read_room),
-        .write_room          (write_room),
+        .read_slots          (read_slots),
+        .write_slots         (write_slots),
         .read_unpin          (read_unpin),
         .read_unpin_slot     (read_unpin_slot),
         .return_release      (return_release),
@@ -569,8 +569,8 @@ module larache_iecc #(
         .issue_entry            (issue_entry),
         .issue_taken            (issue_taken),
         .issue_rbuf_slot        (issue_rbuf_slot),
-        .read_room              (read_room),
-        .write_room             (write_room),
+        .read_slots             (read_slots),
+        .write_slots            (write_slots),
         .miss_valid             (miss_valid),
         .miss_write             (miss_write),
         .miss_address           (miss_address),
