@@ -13,8 +13,8 @@ the findings carried over from release 1.1's layout are R11-1 to R11-4.
 The plan of release 1.3, spare islands and a metal revision, was reviewed
 by reading before the flow changed. Its findings are RV13-1 to RV13-4, and
 those of the review of release 1.2 are R12-5 to R12-7. Faults found in
-release 1.3's RTL are R13-1 to R13-4, of which release 1.4 mends the first
-three.
+release 1.3's RTL are R13-1 to R13-4. Release 1.4 mends the first three
+and release 1.5 the fourth.
 Bench runs are named by their plusargs. The last column gives the state
 of that coverage in the current tree, which is one of open, passes or
 accepted. Open means that the finding is not yet met or not yet covered.
@@ -653,15 +653,25 @@ global routing of the new one.
        1.3's RTL, none now, with 47 accepted and their reasons; two cases
      - passes
    * - R13-4
-     - With both ports busy and a write command offered in every cycle,
-       ahead of its beats, the freed entries go to reads or writes by the
-       cycle in which they meet waiting commands. At 16 entries reads held
-       only their reserve in one start cycle, and ran at 0.372 beats a
-       cycle at a round trip of 64 cycles, against 1.000 in the next.
+     - With both ports busy and write commands offered ahead of their
+       beats, the freed entries went to reads or writes by the cycle in
+       which they met waiting commands, because ``turn`` changed every
+       cycle while entries free at the line period. Writes waiting for
+       their beats held the rest of the table, and at 16 entries reads
+       kept only their reserve in some start cycles (0.372 beats a cycle
+       at a round trip of 64 cycles). With the last entry shared, an offer
+       that waited for a read-return slot held back writes at 48 entries,
+       and write picks moved the round-robin pointer back past reads that
+       waited for a slot, so the highest entries starved.
      - moderate
-     - Not changed. The interface gives the measured figures and no bound
-       above 4 x ``REQ_ENTRIES`` cycles. The testbench's workload holds
-       full rate in both directions at 64 cycles.
-     - ``tests/table_alone/rate_both.sh`` (measures, asserts nothing);
-       ``test=workload``
-     - open
+     - ``turn`` passes to the other kind only when the last entry is given
+       out. While reads wait, at most three accepted writes may wait for
+       their beats. A command is picked only with a slot or queue place
+       left for it, and the pointer moves only on picks made while reads
+       may be picked.
+     - ``tests/table_both``: 44 runs at 16 and 48 entries, rate at a round
+       trip of 4 x ``REQ_ENTRIES`` from 12 start cycles, read ages with
+       more reads held than slots, and reads at full rate beside write
+       beats at half rate; it fails on release 1.4's RTL, and four cases,
+       one for each part of the mend, are caught
+     - passes

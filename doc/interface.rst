@@ -374,7 +374,10 @@ input error. The error is counted and raises
 ``alarm_input``.
 
 ``arb_wc_ready`` is low while the request table or the write buffer is
-full. A write has no response on the arbiter side.
+full, and while read commands wait and three accepted writes still wait
+for their beats (Throughput and latency). The beats of an accepted write
+must therefore not wait for a later write command to be accepted. A write
+has no response on the arbiter side.
 
 Read commands
 ~~~~~~~~~~~~~
@@ -438,21 +441,23 @@ same time. The scheduler round trip is counted from the cycle in which
 Reads alone hold full rate for a round trip of up to 107 cycles at 16
 entries, where a read's entry lifetime, the round trip and 21 cycles of
 issue, return and delivery, reaches 8 x ``REQ_ENTRIES`` cycles. At 48
-entries they hold it up to 242 cycles, where the 32 line slots of the
+entries they hold it up to 241 cycles, where the 32 line slots of the
 read-return buffer bound it. At 48 entries and a round trip of 300
-cycles reads run at 0.817 beats a cycle.
+cycles reads run at 0.818 beats a cycle.
 
-With both directions busy, each kind of request keeps a reserve of a
-quarter of the table, and may take any entry that the other kind neither
-holds nor keeps in reserve, so reads are sure of their reserve alone. The
-testbench's workload, with a round trip of 4 x ``REQ_ENTRIES`` cycles (64
-cycles), keeps full rate in both directions. With write commands offered
-in every cycle, ahead of their beats, the share of reads depends on the
-cycle in which traffic starts. Measured at 16 entries, reads held full
-rate at every round trip up to 74 cycles in one start cycle, and in the
-next only at round trips of 49 + 4k cycles up to 73, with 0.372 beats a
-cycle at 64 cycles. No bound is given
-above 4 x ``REQ_ENTRIES`` cycles.
+With both directions busy, both hold one beat per cycle for a round trip
+of up to 4 x ``REQ_ENTRIES`` cycles, from any start cycle and with write
+commands offered ahead of their beats. Each kind of request keeps a
+reserve of a quarter of the table and may take any entry that the other
+kind neither holds nor keeps in reserve. While read commands wait, at most
+three accepted write commands may still be waiting for their beats, so
+writes offered early cannot hold the entries that reads need. A command
+is offered to the scheduler only when a read-return slot or an egress
+queue place is left for it, so a read that waits for a slot never holds
+back a write. In RTL simulation with both ports starting together, reads
+and writes both held full rate up to a round trip of 74 cycles at 16
+entries and 240 cycles at 48 entries. No bound is given above 4 x
+``REQ_ENTRIES`` cycles.
 
 The read hit latency is counted from the cycle in which the first beat of
 a line is valid at the ``sch_rd_data`` pins (cycle 0) to the cycle in

@@ -236,10 +236,11 @@ Scheduler port
      - table
      - the offer enters the command skid buffer, with the slot reserved
        for a read
-   * - ``read_room``, ``write_room``
-     - 1, 1
+   * - ``read_slots``, ``write_slots``
+     - 6, 3
      - table
-     - a read-return slot is free; the egress queue has room
+     - free read-return slots, with a slot released in this cycle; free
+       egress queue places
    * - ``miss_taken``
      - 1
      - cache
@@ -490,16 +491,29 @@ each of those reads. The issue selection is round-robin over entries that
 are pinned, unlinked and, for a full-line write, without pending reads. The
 pick is registered and offered to the scheduler port a cycle later.
 
+A read or a partial write is picked only while the read-return slots
+outnumber the reads and partial writes already picked or offered, and a
+full-line write only while the egress queue has a place for it beside
+the writes already picked or offered. A slot released in the cycle of
+the pick counts as free. An offer therefore never waits for a slot or a
+place, and never holds back a command of the other kind. The round-robin
+pointer moves to the pick only in cycles in which reads may be picked.
+A write picked while reads wait for a slot would otherwise move the
+pointer back below them, and the highest entries would starve.
+
 While both command ports have commands waiting, each kind keeps a reserve
 of ``REQ_ENTRIES / 4`` entries: a kind may take an entry only while the
 entries it holds, plus the larger of the other kind's entries and that
 reserve, leave one free. The last free entry goes to the kind that has a
-command waiting, and alternates between the two only while both have, or
-neither, so a port working alone takes every entry. Write commands sent ahead of their beats thus
-cannot take the entries that reads need, and reads, which hold an entry
-for longer than the round trip (Sizes), may take what writes (about
-30 cycles an entry) leave. A fixed half split held reads to 8 of 16
-entries and the workload to 0.836 beats a cycle.
+command waiting. While both have, or neither, it goes by ``turn``, which
+passes to the other kind only when the entry is given out, because
+entries free at the period of the lines and a turn that changed every
+cycle would meet them in the same phase each time. While reads wait, a
+write command is accepted only while fewer than three accepted writes
+still wait for their beats (``beats_awaited`` and the ingress skid), so
+writes offered long before their beats cannot hold the entries that reads
+need. Reads, which hold an entry for longer than the round trip (Sizes),
+then take what writes (about 30 cycles an entry) leave.
 
 Arbitration
 -----------
@@ -584,9 +598,8 @@ At full rate a read holds its entry for the scheduler round trip plus 21
 cycles of issue, return and delivery, and a write for about 30 cycles
 from its command to its check word. Reads alone at 16 entries hold full
 rate up to a round trip of 107 cycles, 16 x 8 less 21. With both ports
-busy, reads are sure of their reserve of ``REQ_ENTRIES / 4`` entries and
-hold up to 12 of 16, depending on the cycles in which freed entries meet
-waiting commands (Larache-IECC interface, Throughput and latency).
+busy at a round trip of 4 x ``REQ_ENTRIES`` cycles, reads hold 12 of 16
+entries and writes 4 (Larache-IECC interface, Throughput and latency).
 
 Clock gating
 ------------

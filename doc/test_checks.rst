@@ -16,10 +16,10 @@ set up on the design as it stands: single upsets in the write-buffer
 macros, and the twelve bench runs on a copy of the RTL that a bad case
 patches. The testbench's own check of register writes during a core reset,
 and the mutants that the bench leaves alive, are described after them.
-Three more RTL checks cover the resets and the request table: a list of
+Four more RTL checks cover the resets and the request table: a list of
 reset crossings from the flattened RTL, a register write with ``rst_n``
-falling around its handshake, and the request table filled by one command
-port alone.
+falling around its handshake, the request table filled by one command
+port alone, and its rates with both ports busy.
 
 Scan shift
 ----------
@@ -277,7 +277,41 @@ entries and 32 at 48, where the write buffer's 32 line slots bound them.
 With both ports waiting it checks that neither kind holds more than
 ``REQ_ENTRIES - REQ_ENTRIES / 4`` entries. The case gives the last free
 entry by turn again. ``tests/table_alone/rate.sh`` measures the read rate
-against the round trip and asserts nothing.
+against the round trip and asserts nothing, and ``rate_both.sh`` measures
+the rates with both ports busy in the same way.
+
+Request table with both ports busy
+----------------------------------
+
+``tests/table_both`` runs the RTL in Verilator at 16 and 48 entries, 44
+runs in all, each from its own reset. Reads of one line of each of 32
+check lines make them resident, and the block is then idle. From cycle
+T, full-line writes go to the lines of the first 16 check lines, one
+command after each acceptance, with their beats one per cycle in command
+order. From T - 4, T or T + 4, reads go to the lines of the other 16.
+T is taken in four consecutive cycles, so each entry count has 12
+starts. The scheduler model returns each read's eight beats back to back
+a round trip after its command, later only when another line is still
+being returned.
+
+* rate: over 4,000 cycles after a warm-up of 2,500, exactly one read beat
+  and one write beat per cycle at a round trip of 4 x ``REQ_ENTRIES``
+  cycles, in every start.
+* age: no read outstanding for longer than 16 x ``REQ_ENTRIES`` cycles
+  plus the round trip, counting the reads still outstanding at the end.
+* held and progress: at 48 entries and a round trip of 300 cycles, 12
+  starts of 20,000 cycles in which more than 32 reads are held at once,
+  more than the read-return buffer has slots, and every 2,000-cycle slice
+  returns a read line and sends a write line.
+* slow beats: four starts at each entry count with a write beat only
+  every second cycle, in which reads must hold full rate and writes must
+  take every beat offered.
+* check lines and returns: no check-line traffic after the warm-up, no
+  beat corrected or in error, no stray id, beats framed and data intact.
+
+Write ages are not bounded, only seen to move in each slice. Each of the
+four cases undoes one rule of the table's sharing and issue
+(Larache-IECC microarchitecture, Lookups, pins and issue).
 
 Spare islands and metal revision
 --------------------------------
@@ -492,8 +526,21 @@ RTL, or the simulation's plusargs, and must make its check fail.
        write that the master took, and the readies change off the edges
    * - ``tests/cases/table_alone_last_entry_by_turn.patch``
      - the last free entry goes by turn alone
-     - reads alone take 15 of 16 and 47 of 48 entries, writes alone 15
-       of 16
+     - writes alone take 14 of 16 entries
+   * - ``tests/cases/table_both_turn_every_cycle.patch``
+     - ``turn`` changes in every cycle
+     - rate at 16 entries in two starts, 3,724 read beats of 4,000
+   * - ``tests/cases/table_both_writes_ahead_unbounded.patch``
+     - write commands are taken however many wait for their beats
+     - rate with slow beats, reads at the write rate (2,000 of 4,000 at
+       16 entries)
+   * - ``tests/cases/table_both_offer_without_slot.patch``
+     - a command is picked while any slot or queue place is free
+     - rate at 48 entries in eight starts, 3,671 read and 3,694 write
+       beats of 4,000
+   * - ``tests/cases/table_both_pointer_every_pick.patch``
+     - the round-robin pointer follows every pick
+     - age at 48 entries, a read outstanding for 6,460 cycles
    * - ``tests/cases/spares_resized.tcl``
      - one spare ``sg13g2_nand2_1`` becomes a ``sg13g2_nand2_2``
      - island cell masters, island contents
@@ -592,13 +639,17 @@ the build folder of the design.
      - the RTL
      - every sub-case passes on the design, and every
        ``tests/cases/table_alone_*`` case fails with its message
+   * - ``check-table-both-case``
+     - the RTL
+     - every sub-case passes on the design, and every
+       ``tests/cases/table_both_*`` case fails with its message
 
 The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``,
 ``tests/upset/run.sh``, ``tests/core_reset_write/run.sh``,
 ``tests/enables/run.sh``, ``tests/reset_crossings/run.sh``,
-``tests/axi_reset_handshake/run.sh``, ``tests/table_alone/run.sh``) exit
-with 0 on
-a pass, 1 on a failed check and 2 when the check could not run, for
+``tests/axi_reset_handshake/run.sh``, ``tests/table_alone/run.sh``,
+``tests/table_both/run.sh``) exit with 0 on a pass, 1 on a failed check
+and 2 when the check could not run, for
 example on a missing file, a patch that does not apply, a compile error,
 or a simulation that stops early or runs past its time-out (600 s for the
 shift and the enable monitor, 300 s for the reset run and the upsets,
