@@ -12,11 +12,57 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.4, run route_r38
+The picture shows the routed design of release 1.5, run route_r40
 (flow/picture.py, `make picture-routed`), north at the top: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
+
+**Release 1.5 is signed off.** One `make signoff NUM_THREADS=12` from a
+clean checkout of 0bc7aff, with an empty build folder and an empty home
+folder, gave SIGNOFF PASS, 29 checks with the record (19 of 19), every
+project check passing with its bad cases caught, and make exit status 0
+(route_r40, runs/route_r40.rst). The record it compared was release
+1.4's, and every figure lay within its 2%. The record was then renewed
+from route_r40's final database (76e143e), and `signoff run --release`
+from this repository on that database gives SIGNOFF PASS, 30 checks, with
+the lock (3 of 3) and the renewed record (19 of 19) (runs/signoff_r40.rst).
+`signoff/pending` is empty.
+
+Release 1.5 mends the request table with both command ports busy
+(runs/mends_r40.rst, doc/design_review.rst R13-4). With write commands
+offered ahead of their beats, release 1.4 held reads to their quarter
+reserve in some start cycles, 0.37 beats a cycle at a round trip of
+4 x `REQ_ENTRIES` cycles. Reads and writes now both move one beat per
+cycle at that round trip from any start cycle, at 16 and at 48 entries
+(doc/interface.rst, Throughput and latency), and `tests/table_both` in
+`make ci` asserts it. It fails on release 1.4's RTL (30 of 188
+sub-cases) and passes on 0bc7aff (188 of 188). The layout is a new run
+from RTL. No ECO or metal change was made for this fault, so none is
+kept. Release 1.4 still builds from 66884e2.
+
+| release 1.5 target | required | measured | commit, run |
+|---|---|---|---|
+| request table with both ports busy | one beat per cycle in each direction at a round trip of 4 x `REQ_ENTRIES`, from every start cycle, with writes offered ahead of their beats, at 16 and 48 entries; reads live with more held than read-return slots | `tests/table_both` 188 of 188 (release 1.4: 158 of 188), four cases caught; full rate in both directions up to 74 cycles at 16 entries and 240 at 48 (`rate_both.sh`) | 0bc7aff, route_r40; mends_r40 |
+| request table with one port alone | every entry; reads alone at full rate for an entry lifetime of 8 x `REQ_ENTRIES` cycles | 16 of 16 and 48 of 48 reads, 16 of 16 writes (32 of 48 at the write buffer's slots); full rate up to a round trip of 107 cycles at 16 entries, 241 at 48 (release 1.4: 242) | 0bc7aff, route_r40; mends_r40 |
+| write handshake, reset crossings | as release 1.4 | `tests/axi_reset_handshake` 13 of 13; 47 crossings, all accepted; crossings 3 of 3 | 0bc7aff, route_r40, signoff_r40 |
+| setup | not below +0.16 ns in sign-off, slow corner (release 1.3's bar) | +0.193 ns (release 1.4: +0.177) | 0bc7aff, signoff_r40 |
+| hold, recovery, removal, clock gating | not negative at every corner | hold +0.053 ns fast, +0.114 typical, +0.146 slow in the functional mode; smallest +0.023 ns, output hold of `axi_rdata[2]` in shift at the fast corner; removal +0.261 ns fast, recovery +0.995 ns slow | 0bc7aff, signoff_r40 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast (routed, flow's extraction) | 0.453 ns and 0.207 ns (release 1.4: 0.298 and 0.153) | 0bc7aff, route_r40 |
+| power at the workload | at most 66.50 mW (release 1.3's bar) | 65.761 mW (release 1.4: 66.562); idle 44.125 mW (44.171); leakage 0.014 mW | 0bc7aff, signoff_r40, route_r40 |
+| standard-cell area | logic cells without spares at most 946,696 um2 (release 1.3's bar) | not met: 950,911 um2 without the spares, 21,089 um2 of spares, 971,999 um2 in all (release 1.4: 948,296 without); 54.5% of the core with the macros | 0bc7aff, route_r40, signoff_r40 |
+| outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.543 mV VDD, 0.664 mV VSS | 0bc7aff, signoff_r40 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,169 segments; 3,296 clock nets joined; every part of `make signoff` passed with its cases | 0bc7aff, route_r40 |
+| bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants (survivors 5, 17, 24, 26), 20 of 20 in control; 99.653% of lines, 98.671% of branches; gate-level 24 of 24 | 0bc7aff, signoff_r40 |
+| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | route_r40: SIGNOFF PASS, 29 checks, record 19 of 19, make exit 0; `--release` with the lock: SIGNOFF PASS, 30 checks | 0bc7aff, route_r40; 76e143e, signoff_r40 |
+
+The logic area misses release 1.3's bar by 4,215 um2 (0.45%). Synthesis
+of the mended table gave 1,181 um2 more than release 1.4's (821,205
+against 820,024 um2), and the rest came from placement, the tree and the
+repair stages. No change was made to recover it.
+
+Release 1.4, below, carries the request-table fault that release 1.5
+mends, and stays buildable from 66884e2.
 
 **Release 1.4 is signed off.** One `make signoff NUM_THREADS=12` from a
 clean checkout of 66884e2, with an empty build folder and an empty home
@@ -200,8 +246,9 @@ unread, and the integration document.
 once since, at commit 0a0967c, for the two faults of the second design
 review (DR-20 and DR-21). Release 1.1 changed no RTL. Release 1.2
 changed it for the bank clock gates (from 512f46d), release 1.3 for
-the metal revision (173e2a6), and release 1.4 for the reset and
-request-table mends (ef20930, 531319c).
+the metal revision (173e2a6), release 1.4 for the reset and
+request-table mends (ef20930, 531319c), and release 1.5 for the request
+table with both command ports busy (0bc7aff).
 
 Closed since release 1.0:
 
@@ -376,7 +423,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,coverage`,
 the write-buffer upset check and the core-reset write check, the reset
 crossings of the RTL, the register write with `rst_n` falling around its
-handshake and the request table filled by one port alone, each with its
+handshake, the request table filled by one port alone and its rates
+and read ages with both ports busy (`tests/table_both`), each with its
 bad cases, the constraint reader's check of the spare flip-flops' tied
 clock pins with its bad case, the flow through detailed placement, which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
