@@ -140,3 +140,4 @@ route_r39,2026-12-26,66884e2,signoff,0.177,,0.025,0,0,969385,49959,54.4,"release
 mends_r40,2026-12-26,0bc7aff,rtl,,,,,,,,,"tests/table_both (44 runs, 188 sub-cases, BENCH_JOBS=2): release 1.4's RTL 158 passed 30 failed (reads 0.37 beats a cycle in 6 of 12 starts at 16 entries, 10 of 12 below full rate at 48), 0bc7aff 188 of 188; four cases caught; rate.sh 107 cycles at 16 entries and 241 at 48 (was 242); rate_both.sh full rate both ways up to 74 cycles at 16 entries and 240 at 48"
 route_r40,2026-12-26,0bc7aff,signoff,0.057,0.00,0.028,0,0,971999,50271,54.5,"release build of 1.5: make signoff NUM_THREADS=12 once in a fresh clone with an empty build and home folder, nothing moved; SIGNOFF PASS, 29 checks, record 19 of 19 against release 1.4's record; every project check passes with its cases (table_both 188 of 188 with 4 cases); make exit 0; 3 h 3 min, GDS after 1 h 43 min; flow's extraction setup +0.057, hold +0.028 fast; skew 0.453/0.207 ns; MD5 final.odb a10b4d0f, final.def 401f6ba1"
 signoff_r40,2026-12-26,76e143e,signoff,0.193,,0.023,,0,971999,50271,54.5,"record run on route_r40 from a second clone SIGNOFF PASS 28 (record written, 76e143e); release run from the repository at 76e143e SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 65.761 mW, clock-pin transition 117.0 ps, IR 0.543/0.664 mV; mutants 26/30 and 20/20, coverage 99.653/98.671"
+views_r40,2026-12-26,76e143e,views,,,,,,,50281,,"make views check-views NUM_THREADS=2 in a second clone on a copy of route_r40's build folder: no stage rebuilt; LEF 530 pins; netlist 50281 cells; Liberty 1586 (function) and 1592 (shift) tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
