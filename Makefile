@@ -173,10 +173,11 @@ signoff-early: $(DPLACE_DB)
 # The README's test command: bench, mutants and coverage, the write-buffer
 # upset check, the register write held in core reset, the reset crossings,
 # the write handshake across a core reset, one command port alone and both
-# busy in the request table, the constraint reader's case, the flow through placement
+# busy in the request table, the read rate at its bounds, the constraint
+# reader's case, the flow through placement
 # with its own checks, the floorplan and spare checks and the early
 # sign-off.
-ci: signoff-function check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case check-constraints-reader place check-floorplan check-spares-placed signoff-early
+ci: signoff-function check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case check-read-rate-case check-constraints-reader place check-floorplan check-spares-placed signoff-early
 include flow/checks.mk
 include flow/backend.mk
 include flow/views.mk
@@ -186,7 +187,7 @@ include flow/spares.mk
 # From synthesis to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case
+SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case check-read-rate-case
 
 .PHONY: signoff
 signoff:

@@ -441,9 +441,9 @@ same time. The scheduler round trip is counted from the cycle in which
 Reads alone hold full rate for a round trip of up to 107 cycles at 16
 entries, where a read's entry lifetime, the round trip and 21 cycles of
 issue, return and delivery, reaches 8 x ``REQ_ENTRIES`` cycles. At 48
-entries they hold it up to 241 cycles, where the 32 line slots of the
+entries they hold it up to 242 cycles, where the 32 line slots of the
 read-return buffer bound it. At 48 entries and a round trip of 300
-cycles reads run at 0.818 beats a cycle.
+cycles reads run at 0.817 beats a cycle.
 
 With both directions busy, both hold one beat per cycle for a round trip
 of up to 4 x ``REQ_ENTRIES`` cycles, from any start cycle and with write
@@ -456,7 +456,7 @@ is offered to the scheduler only when a read-return slot or an egress
 queue place is left for it, so a read that waits for a slot never holds
 back a write. In RTL simulation with both ports starting together, reads
 and writes both held full rate up to a round trip of 74 cycles at 16
-entries and 240 cycles at 48 entries. No bound is given above 4 x
+entries and 242 cycles at 48 entries. No bound is given above 4 x
 ``REQ_ENTRIES`` cycles.
 
 The read hit latency is counted from the cycle in which the first beat of

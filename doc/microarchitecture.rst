@@ -215,6 +215,10 @@ Merge
      - 1, 5
      - scheduler port
      - the old line has been read and its slot is free
+   * - ``merge_release_next``
+     - 1
+     - scheduler port
+     - ``merge_release`` follows in the next cycle
    * - ``merge_write``, ``merge_write_*``
      - 
      - ingress
@@ -239,8 +243,8 @@ Scheduler port
    * - ``read_slots``, ``write_slots``
      - 6, 3
      - table
-     - free read-return slots, with a slot released in this cycle; free
-       egress queue places
+     - free read-return slots, with the slots released in this cycle and
+       a merge's slot released in the next; free egress queue places
    * - ``miss_taken``
      - 1
      - cache
@@ -308,6 +312,10 @@ Read return
      - table, scheduler port
      - the last beat of a line has left for ``arb_rr``; the slot and the
        read's entry are free
+   * - ``return_release_next``
+     - 1
+     - table
+     - ``return_release`` follows in the next cycle
    * - ``drain_slot``
      - 5
      - scheduler port
@@ -494,9 +502,14 @@ pick is registered and offered to the scheduler port a cycle later.
 A read or a partial write is picked only while the read-return slots
 outnumber the reads and partial writes already picked or offered, and a
 full-line write only while the egress queue has a place for it beside
-the writes already picked or offered. A slot released in the cycle of
-the pick counts as free. An offer therefore never waits for a slot or a
-place, and never holds back a command of the other kind. The round-robin
+the writes already picked or offered. A slot counts as free from the
+cycle before its release, when the release register of the read return
+or the merge is about to be set. A read picked in that cycle is offered
+two cycles later, when the slot is free, and is taken in the cycle after
+the release. An offer therefore never waits for a slot or a place, and
+never holds back a command of the other kind. The read return's early
+release arrives late in the cycle, so it is joined to the room test
+last. The round-robin
 pointer moves to the pick only in cycles in which reads may be picked.
 A write picked while reads wait for a slot would otherwise move the
 pointer back below them, and the highest entries would starve.

@@ -202,7 +202,7 @@ Sizes
 
 Each buffer has 32 line slots. A read holds its read-return slot from
 issue until its last beat leaves the buffer, so the slots bound the round
-trip at full rate to 241 cycles, 32 x 8 cycles less the slot's cycles of
+trip at full rate to 242 cycles, 32 x 8 cycles less the slot's cycles of
 issue and delivery. Up to 32 entries the request table bounds it lower, at
 8 x ``REQ_ENTRIES`` less 21 cycles, or 107 cycles at 16 entries
 (Larache-IECC interface, Throughput and latency). ``REQ_ENTRIES`` is planned at 32, with 16 to 48

@@ -277,7 +277,8 @@ entries and 32 at 48, where the write buffer's 32 line slots bound them.
 With both ports waiting it checks that neither kind holds more than
 ``REQ_ENTRIES - REQ_ENTRIES / 4`` entries. The case gives the last free
 entry by turn again. ``tests/table_alone/rate.sh`` measures the read rate
-against the round trip and asserts nothing, and ``rate_both.sh`` measures
+against the round trip and asserts nothing (``tests/read_rate`` asserts
+it at the bounds), and ``rate_both.sh`` measures
 the rates with both ports busy in the same way.
 
 Request table with both ports busy
@@ -312,6 +313,27 @@ being returned.
 Write ages are not bounded, only seen to move in each slice. Each of the
 four cases undoes one rule of the table's sharing and issue
 (Larache-IECC microarchitecture, Lookups, pins and issue).
+
+Read rate alone
+---------------
+
+``tests/read_rate`` runs the RTL in Verilator at 16 and 48 entries, with
+reads alone and every ready held high. Reads of one line of each of 32
+check lines make them resident, and after 200 idle cycles reads go to
+the lines of the last 16 of them, with the lowest free id. The scheduler
+model returns each read's eight beats back to back a fixed round trip
+after its command. Over 6,000 cycles after a warm-up of 3,000 there must
+be exactly one ``arb_rr`` beat per cycle at round trips of 8 cycles,
+4 x ``REQ_ENTRIES`` cycles and the bound of Larache-IECC interface,
+Throughput and latency (107 cycles at 16 entries, 242 at 48). Every
+sub-case starts from its own reset. No beat may be corrected or in
+error, every beat must belong to an outstanding read, and no check-line
+or write command may reach the scheduler while reads run. With
+``+round_trip=R`` the bench prints the rate at R without judging it. The
+case counts a read-return slot only from the cycle of its release again.
+
+Each sub-case has one start cycle and one order of lines, and the read
+data is all zero.
 
 Spare islands and metal revision
 --------------------------------
@@ -541,6 +563,9 @@ RTL, or the simulation's plusargs, and must make its check fail.
    * - ``tests/cases/table_both_pointer_every_pick.patch``
      - the round-robin pointer follows every pick
      - age at 48 entries, a read outstanding for 6,460 cycles
+   * - ``tests/cases/read_rate_release_counted_late.patch``
+     - a read-return slot counts only from the cycle of its release
+     - 48 entries at a round trip of 242 cycles, 5,976 beats of 6,000
    * - ``tests/cases/spares_resized.tcl``
      - one spare ``sg13g2_nand2_1`` becomes a ``sg13g2_nand2_2``
      - island cell masters, island contents
@@ -643,18 +668,22 @@ the build folder of the design.
      - the RTL
      - every sub-case passes on the design, and every
        ``tests/cases/table_both_*`` case fails with its message
+   * - ``check-read-rate-case``
+     - the RTL
+     - every sub-case passes on the design, and every
+       ``tests/cases/read_rate_*`` case fails with its message
 
 The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``,
 ``tests/upset/run.sh``, ``tests/core_reset_write/run.sh``,
 ``tests/enables/run.sh``, ``tests/reset_crossings/run.sh``,
 ``tests/axi_reset_handshake/run.sh``, ``tests/table_alone/run.sh``,
-``tests/table_both/run.sh``) exit with 0 on a pass, 1 on a failed check
+``tests/table_both/run.sh``, ``tests/read_rate/run.sh``) exit with 0 on a pass, 1 on a failed check
 and 2 when the check could not run, for
 example on a missing file, a patch that does not apply, a compile error,
 or a simulation that stops early or runs past its time-out (600 s for the
-shift and the enable monitor, 300 s for the reset run and the upsets,
-120 s for each bench run and for each run of the handshake and table
-checks).
+shift and the enable monitor, 300 s for the reset run, the upsets and
+each run of the read rate check, 120 s for each bench run and for each
+run of the handshake and table checks).
 A case of ``core-reset-write`` whose runs fail without its message also
 exits with 2. A case counts as caught only on exit status 1. The case
 targets run the design and the cases side by side, one process each, and

@@ -8,13 +8,14 @@ RESET_CROSSINGS_DIR = $(OUT_DIR)/reset_crossings
 AXI_RESET_DIR = $(OUT_DIR)/axi_reset_handshake
 TABLE_ALONE_DIR = $(OUT_DIR)/table_alone
 TABLE_BOTH_DIR = $(OUT_DIR)/table_both
+READ_RATE_DIR = $(OUT_DIR)/read_rate
 SCAN_CHAINS = $(OUT_DIR)/5_scan_chains.txt
 
 .PHONY: scan-sim check-scan-sim-case xcheck check-xcheck-case upset check-upset-case
 .PHONY: core-reset-write check-core-reset-write-case
 .PHONY: enables check-enables-case
 .PHONY: reset-crossings check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case
-.PHONY: check-table-both-case
+.PHONY: check-table-both-case check-read-rate-case
 
 # scan shift through every chain of the placed database
 scan-sim: $(DPLACE_DB)
@@ -108,3 +109,7 @@ check-table-alone-case:
 # both command ports busy, rate and read ages
 check-table-both-case:
 	$(call check_cases,$(TABLE_BOTH_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh table_both,$(wildcard tests/cases/table_both_*.patch))
+
+# reads alone at full rate up to the documented round trips
+check-read-rate-case:
+	$(call check_cases,$(READ_RATE_DIR),env BENCH_JOBS=2 tests/patched_rtl.sh read_rate,$(wildcard tests/cases/read_rate_*.patch))

@@ -24,6 +24,7 @@ module iecc_merge (
     input  logic        rbuf_read_uncorrectable,
     output logic        rbuf_release,
     output logic [4:0]  rbuf_release_slot,
+    output logic        rbuf_release_next,
 
     output logic        wbuf_write,
     output logic [7:0]  wbuf_write_address,
@@ -313,6 +314,8 @@ module iecc_merge (
     assign merge_checked_parity = merge_parity ^ {7'd0, inject_merge};
     assign inject_merge_done = merge_valid && inject_merge;
 
+    assign rbuf_release_next = capture_valid && capture_first && (capture_beat == 3'd7);
+
     // events and slot release
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -324,7 +327,7 @@ module iecc_merge (
         end else begin
             parity_event <= merge_valid && (merge_actual_parity != merge_checked_parity);
             poison_event <= merge_valid && merge_poison;
-            rbuf_release <= capture_valid && capture_first && (capture_beat == 3'd7);
+            rbuf_release <= rbuf_release_next;
             rbuf_release_slot <= old_slot;
             done <= merge_final;
         end

@@ -49,6 +49,7 @@ module iecc_read_return (
     input  logic [5:0]  drain_id,
     output logic        release_valid,
     output logic [4:0]  release_slot,
+    output logic        release_next,
 
     input  logic        inject_decoder,
     input  logic        inject_rbuf,
@@ -280,6 +281,7 @@ module iecc_read_return (
         && ({1'b0, rr_count} + {2'd0, drain_access} + {2'd0, drain_capture} <= 3'd2);
     assign drain_go = drain_want && !merge_read;
     assign line_pop = (bypass_next && beat_last) || (drain_go && (head_next == 3'd7));
+    assign release_next = line_pop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -40,6 +40,7 @@ module iecc_request_table #(
     input  logic [4:0]            read_unpin_slot,
     input  logic                  return_release,
     input  logic [4:0]            return_release_slot,
+    input  logic                  return_release_next,
     input  logic                  old_line,
     input  logic [4:0]            old_line_slot,
 
@@ -776,16 +777,30 @@ module iecc_request_table #(
     // place is left for it beside the commands already picked and offered.
     // An offer that waited for one would hold back the other kind.
     logic       pick_write;
-    logic [1:0] staged_reads;
-    logic [1:0] staged_writes;
+    logic [2:0] read_room_beside;
+    logic [2:0] write_room_beside;
     logic       read_room;
     logic       write_room;
 
     assign pick_write = phase[pick_entry] == WRITE_FULL;
-    assign staged_reads = {1'b0, offer_valid && !issue_write} + {1'b0, pick_valid && !pick_write};
-    assign staged_writes = {1'b0, offer_valid && issue_write} + {1'b0, pick_valid && pick_write};
-    assign read_room = read_slots > {4'd0, staged_reads};
-    assign write_room = write_slots > {1'b0, staged_writes};
+
+    // Room is worked out beside none, one or two staged commands, and the
+    // kind of the pick, which comes late, chooses among them. The read
+    // return's next release also comes late and joins last.
+    always_comb begin
+        for (int staged = 0; staged < 3; staged++) begin
+            read_room_beside[staged] = (read_slots > 6'(staged))
+                || (return_release_next && (read_slots == 6'(staged)));
+            write_room_beside[staged] = write_slots > 3'(staged);
+        end
+    end
+
+    assign read_room = (pick_valid && !pick_write)
+        ? read_room_beside[{1'b0, offer_valid && !issue_write} + 2'd1]
+        : read_room_beside[{1'b0, offer_valid && !issue_write}];
+    assign write_room = (pick_valid && pick_write)
+        ? write_room_beside[{1'b0, offer_valid && issue_write} + 2'd1]
+        : write_room_beside[{1'b0, offer_valid && issue_write}];
 
     // round-robin issue
     logic [N-1:0]          issue_ready;

@@ -44,6 +44,7 @@ module iecc_scheduler_port #(
     input  logic [4:0]            return_release_slot,
     input  logic                  merge_release,
     input  logic [4:0]            merge_release_slot,
+    input  logic                  merge_release_next,
     input  logic [4:0]            drain_slot,
     output logic [5:0]            drain_id,
 
@@ -141,9 +142,12 @@ module iecc_scheduler_port #(
 
     assign command_room = command_count <= 2'd1;
     assign rbuf_room = rbuf_free_count != 6'd0;
-    // a slot released now counts at once, so that its next read is picked
-    // in the same cycle
-    assign read_slots = rbuf_free_count + {5'd0, return_release} + {5'd0, merge_release};
+    // A slot counts from the cycle before its release, which is certain by
+    // then. A read picked in that cycle is offered two cycles later, when the
+    // slot is free. The read return's early release comes late in the cycle
+    // and joins in the table instead.
+    assign read_slots = rbuf_free_count + {5'd0, return_release} + {5'd0, merge_release}
+        + {5'd0, merge_release_next};
     assign miss_taken = miss_valid && command_room && (!miss_write || queue_room);
     assign issue_taken = issue_valid && !miss_valid && command_room && (issue_write ? queue_room : rbuf_room);
     assign command_push = miss_taken || issue_taken;

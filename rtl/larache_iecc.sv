@@ -154,6 +154,7 @@ module larache_iecc #(
     logic                  merge_rbuf_read;
     logic [7:0]            merge_rbuf_address;
     logic                  merge_release;
+    logic                  merge_release_next;
     logic [4:0]            merge_release_slot;
     logic                  merge_write;
     logic [7:0]            merge_write_address;
@@ -252,6 +253,7 @@ module larache_iecc #(
     logic [4:0]            drain_slot;
     logic [5:0]            drain_id;
     logic                  return_release;
+    logic                  return_release_next;
     logic [4:0]            return_release_slot;
 
     // memory ports
@@ -400,6 +402,7 @@ module larache_iecc #(
         .read_unpin_slot     (read_unpin_slot),
         .return_release      (return_release),
         .return_release_slot (return_release_slot),
+        .return_release_next (return_release_next),
         .old_line            (old_line),
         .old_line_slot       (old_line_slot),
         .merge_start         (merge_start),
@@ -526,6 +529,7 @@ module larache_iecc #(
         .rbuf_read_uncorrectable (rbuf_uncorrectable),
         .rbuf_release            (merge_release),
         .rbuf_release_slot       (merge_release_slot),
+        .rbuf_release_next       (merge_release_next),
         .wbuf_write              (merge_write),
         .wbuf_write_address      (merge_write_address),
         .wbuf_write_data         (merge_write_data),
@@ -581,6 +585,7 @@ module larache_iecc #(
         .return_release_slot    (return_release_slot),
         .merge_release          (merge_release),
         .merge_release_slot     (merge_release_slot),
+        .merge_release_next     (merge_release_next),
         .drain_slot             (drain_slot),
         .drain_id               (drain_id),
         .wbuf_read              (wbuf_read),
@@ -687,6 +692,7 @@ module larache_iecc #(
         .drain_id              (drain_id),
         .release_valid         (return_release),
         .release_slot          (return_release_slot),
+        .release_next          (return_release_next),
         .inject_decoder        (inject_decoder),
         .inject_rbuf           (inject_rbuf),
         .inject_decoder_done   (inject_decoder_done),
