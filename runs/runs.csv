@@ -141,3 +141,4 @@ mends_r40,2026-12-26,0bc7aff,rtl,,,,,,,,,"tests/table_both (44 runs, 188 sub-cas
 route_r40,2026-12-26,0bc7aff,signoff,0.057,0.00,0.028,0,0,971999,50271,54.5,"release build of 1.5: make signoff NUM_THREADS=12 once in a fresh clone with an empty build and home folder, nothing moved; SIGNOFF PASS, 29 checks, record 19 of 19 against release 1.4's record; every project check passes with its cases (table_both 188 of 188 with 4 cases); make exit 0; 3 h 3 min, GDS after 1 h 43 min; flow's extraction setup +0.057, hold +0.028 fast; skew 0.453/0.207 ns; MD5 final.odb a10b4d0f, final.def 401f6ba1"
 signoff_r40,2026-12-26,76e143e,signoff,0.193,,0.023,,0,971999,50271,54.5,"record run on route_r40 from a second clone SIGNOFF PASS 28 (record written, 76e143e); release run from the repository at 76e143e SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 65.761 mW, clock-pin transition 117.0 ps, IR 0.543/0.664 mV; mutants 26/30 and 20/20, coverage 99.653/98.671"
 views_r40,2026-12-26,76e143e,views,,,,,,,50281,,"make views check-views NUM_THREADS=2 in a second clone on a copy of route_r40's build folder: no stage rebuilt; LEF 530 pins; netlist 50281 cells; Liberty 1586 (function) and 1592 (shift) tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
+mends_r41,2026-12-26,6ac2e0f,rtl,,,,,,,,,"tests/read_rate (6 sub-cases, round trips 8, 4 x REQ_ENTRIES and 107/242): release 1.5's RTL 5 of 6 (5,976 beats of 6,000 at 242, 48 entries), release 1.4's 6 of 6, 6ac2e0f 6 of 6, case caught; rate.sh 107 at 16 entries and 242 at 48, 0.817 at 300; rate_both.sh both full up to 74 and 242; table_both 188 of 188; make place NUM_THREADS=4 worst func slow setup -0.034 ns, pick paths +0.177/+0.184; local .ci/run passed in 1,062 s"

@@ -247,8 +247,9 @@ once since, at commit 0a0967c, for the two faults of the second design
 review (DR-20 and DR-21). Release 1.1 changed no RTL. Release 1.2
 changed it for the bank clock gates (from 512f46d), release 1.3 for
 the metal revision (173e2a6), release 1.4 for the reset and
-request-table mends (ef20930, 531319c), and release 1.5 for the request
-table with both command ports busy (0bc7aff).
+request-table mends (ef20930, 531319c), release 1.5 for the request
+table with both command ports busy (0bc7aff), and release 1.6 for the
+count of read-return slots ahead of their release (6ac2e0f).
 
 Closed since release 1.0:
 
@@ -424,7 +425,8 @@ It runs `signoff run signoff/larache_iecc.toml --only lock,design,bench,mutants,
 the write-buffer upset check and the core-reset write check, the reset
 crossings of the RTL, the register write with `rst_n` falling around its
 handshake, the request table filled by one port alone and its rates
-and read ages with both ports busy (`tests/table_both`), each with its
+and read ages with both ports busy (`tests/table_both`), and the read
+rate alone at the documented round trips (`tests/read_rate`), each with its
 bad cases, the constraint reader's check of the spare flip-flops' tied
 clock pins with its bad case, the flow through detailed placement, which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
@@ -442,7 +444,8 @@ later stages, `make spare-picture` for the picture of the spare islands,
 earlier releases (they hold at b9b5451, release 1.3, and not after the
 reset and request-table mends, so `make signoff` no longer runs them),
 `tests/table_alone/rate.sh` and `rate_both.sh` for the read rate against
-the round trip, `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write reset-crossings` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
+the round trip (the bench that `tests/read_rate/run.sh` builds measures
+one round trip with `+round_trip=R`), `make band-density` for the cell density of each band, `make scan-sim xcheck upset core-reset-write reset-crossings` for the project's own checks, `make rc-fit rc-check` to fit the estimates to a routed run,
 `make power-split power-idle bank-slack gating-estimate` for the power
 by owner and with no traffic (after a sign-off run), `make arrival-ends
 worst-hold clock-picture picture-routed` for the ends of the register
