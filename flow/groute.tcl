@@ -82,10 +82,18 @@ repair_timing -setup -setup_margin 0.0 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 detailed_placement
 
-# Repair's reroute may leave a few gcells one track over (three in
-# route_r23), which the detailed router resolves, so the count is recorded
-# and only a larger one stops the flow.
-routed_with_congestion $report_dir/8_groute_congestion_repaired.rpt -end_incremental -allow_congestion
+# The end of this session can report congestion (GRT-0115) without writing
+# its report (route_r41), so the design is routed again from scratch, which
+# writes the report and the guides that the detailed route reads. A few
+# gcells one track over (three in route_r23) are resolved by the detailed
+# router, so the count is recorded and only a larger one stops the flow.
+global_route -end_incremental -allow_congestion
+lassign [route_and_count $report_dir/8_groute_congestion_repaired.rpt -allow_congestion -verbose] overflow dropped
+write_figure $summary repaired_overflow $overflow
+if {$dropped} {
+  error "groute: the router dropped the rule of $dropped nets after repair (GRT-0273)"
+}
+check_trunk_rule "after repair"
 set repaired_overflow [congested_gcells $report_dir/8_groute_congestion_repaired.rpt]
 write_figure $summary repaired_overflow_gcells $repaired_overflow
 if {$repaired_overflow > 20} {
