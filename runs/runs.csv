@@ -142,3 +142,5 @@ route_r40,2026-12-26,0bc7aff,signoff,0.057,0.00,0.028,0,0,971999,50271,54.5,"rel
 signoff_r40,2026-12-26,76e143e,signoff,0.193,,0.023,,0,971999,50271,54.5,"record run on route_r40 from a second clone SIGNOFF PASS 28 (record written, 76e143e); release run from the repository at 76e143e SIGNOFF PASS 30 with lock 3 of 3 and record 19 of 19; power 65.761 mW, clock-pin transition 117.0 ps, IR 0.543/0.664 mV; mutants 26/30 and 20/20, coverage 99.653/98.671"
 views_r40,2026-12-26,76e143e,views,,,,,,,50281,,"make views check-views NUM_THREADS=2 in a second clone on a copy of route_r40's build folder: no stage rebuilt; LEF 530 pins; netlist 50281 cells; Liberty 1586 (function) and 1592 (shift) tables at three corners, 515 of 528 ports with arcs; both views cases caught; make exit 0"
 mends_r41,2026-12-26,6ac2e0f,rtl,,,,,,,,,"tests/read_rate (6 sub-cases, round trips 8, 4 x REQ_ENTRIES and 107/242): release 1.5's RTL 5 of 6 (5,976 beats of 6,000 at 242, 48 entries), release 1.4's 6 of 6, 6ac2e0f 6 of 6, case caught; rate.sh 107 at 16 entries and 242 at 48, 0.817 at 300; rate_both.sh both full up to 74 and 242; table_both 188 of 188; make place NUM_THREADS=4 worst func slow setup -0.034 ns, pick paths +0.177/+0.184; local .ci/run passed in 1,062 s"
+route_r41,2026-12-26,54d135d,signoff,0.116,0.0,0.021,0,1,969280,50011,54.4,"build of release 1.6's RTL: make signoff NUM_THREADS=12 in a fresh clone of 6ac2e0f stopped in the global route (incremental session reported congestion without a report); the same clone resumed at 54d135d from the global route, synthesis to the clock tree kept by hash; GDS 22:49; every project check passes with its cases (read_rate 6 of 6); flow's extraction setup +0.116, hold +0.021 fast; skew 0.387/0.200 ns; sign-off fails drc on one M2.b notch in u_check_cache.tag[964] at (1972.32, 805.81), made by the ECO route; MD5 final.odb b9d3ffd5, final.def 103de0a8"
+signoff_r41,2026-12-26,54d135d,signoff,0.289,,0.037,,1,969280,50011,54.4,"record run on route_r41 from a second clone: SIGNOFF FAIL, 27 passed, drc failed (1 M2.b marker); record not committed; power 64.643 mW, IR 0.574/0.713 mV, clock-pin transition 109.6 ps; mutants 26/30 and 20/20, coverage 99.655/98.680"

@@ -12,11 +12,46 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.5, run route_r40
-(flow/picture.py, `make picture-routed`), north at the top: the second
+The picture shows route_r41, the routed design of release 1.6's RTL,
+which is not signed off (flow/picture.py, `make picture-routed`), north
+at the top. Its floorplan is release 1.5's: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
+
+**Release 1.6 is not signed off.** Its RTL (from 6ac2e0f) mends the read
+rate alone at 48 entries (runs/mends_r41.rst). Release 1.5 held reads
+alone at one beat per cycle only up to a round trip of 241 cycles at 48
+entries, one below the 242 that release 1.4 stated and met, because a
+read-return slot counted only from the cycle of its release while the
+pick is offered a cycle later. The read return and the merge now give the
+table each release one cycle ahead, when it is certain, so the next read
+is taken in the cycle after the release and still never waits at the
+offer (Larache-IECC microarchitecture, Lookups, pins and issue).
+`tests/read_rate` in `make ci` and `make signoff` asserts full rate at
+107 cycles at 16 entries and 242 at 48. It fails on release 1.5's RTL (5
+of 6 sub-cases, 5,976 beats of 6,000 at 242 cycles) and passes on 6ac2e0f
+(6 of 6), and its case is caught. Every result of release 1.5's
+request-table mend still holds (`tests/table_both` 188 of 188), and with
+both ports starting together both directions now hold full rate up to
+74 cycles at 16 entries and 242 at 48 (240 in release 1.5).
+
+The layout is a new run from RTL, route_r41 (runs/route_r41.rst). Its
+clean `make signoff NUM_THREADS=12` of 6ac2e0f stopped in the global
+route, whose incremental session reported congestion without writing its
+report. From 54d135d the stage routes again from scratch after timing
+repair and counts the overflow there (none), and the same clone resumed
+the make at 54d135d from the global route, the earlier stages keeping
+their hashes. Every project check passed with its cases caught, but the
+sign-off run failed one design-rule check: a Metal2 notch of 0.205 um
+(M2.b, 0.21 um) inside the net `u_check_cache.tag[964]` at (1972.32,
+805.81), where the detailed route steps 5 nm sideways into a via. The
+router's own check does not see it. It is not mended yet, no ECO has been
+made, and the record was not renewed. All other 27 checks passed, with
+setup +0.289 ns, hold +0.037 ns fast, power 64.643 mW and 948,191 um2 of
+logic cells without spares (release 1.3's bar, 946,696 um2, is still
+missed, by 0.16%). Release 1.5, below, stays the signed-off layout and
+builds from 0bc7aff.
 
 **Release 1.5 is signed off.** One `make signoff NUM_THREADS=12` from a
 clean checkout of 0bc7aff, with an empty build folder and an empty home
