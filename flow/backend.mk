@@ -84,7 +84,7 @@ $(ECO_CLEAN_DB): $(HASH_DIR)/eco_clean.md5
 # pins are found in a session of their own, because extraction drops the
 # router's minimum-area patches from the database it reads.
 $(HASH_DIR)/eco_fix.md5: $(ECO_CLEAN_DB) FORCE
-	$(call hash,$(ECO_CLEAN_DB) flow/eco_fix_find.tcl flow/eco_fix.tcl flow/pin_names.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
+	$(call hash,$(ECO_CLEAN_DB) flow/eco_fix_find.tcl flow/eco_fix.tcl flow/eco_fix_nets.txt flow/pin_names.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
 
 $(ECO_FIX_DB): $(HASH_DIR)/eco_fix.md5
 	$(call run,$(OPENROAD) flow/eco_fix_find.tcl,9_eco_fix_find)

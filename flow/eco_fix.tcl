@@ -128,6 +128,25 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Nets whose route breaks a rule that the router's own check misses are
+# named in flow/eco_fix_nets.txt and routed again here. The stage stops on
+# a name that the database does not hold.
+set channel [open flow/eco_fix_nets.txt]
+set named 0
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set name [lindex [split $line] 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_fix: flow/eco_fix_nets.txt names $name, which the database does not hold"
+  }
+  dict set touched $name $net
+  puts "eco_fix: $name routed again"
+  incr named
+}
+close $channel
+write_figure $summary named_nets_rerouted $named
+
 # No trunk net may change. A leaf net (one with a register or macro clock
 # pin on it) is routed like any signal net by the main pass, so it may be
 # routed again here when a flip-flop on it is resized (release 1.2's clean
