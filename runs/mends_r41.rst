@@ -1,5 +1,5 @@
 Read rate alone at the read-return slots' bound (mends_r41)
-==========================================================
+===========================================================
 
 Release 1.4's interface stated that reads alone at 48 entries hold one
 beat per cycle up to a round trip of 242 cycles, where the 32 line slots

@@ -1,5 +1,5 @@
 route_r41: build of release 1.6's RTL, a clean make signoff resumed at the global route
-======================================================================================
+=======================================================================================
 
 ``make signoff NUM_THREADS=12`` ran from 20:05:31 UTC on 2026-12-26 in a
 fresh clone of commit 6ac2e0f (the read-rate mend and its check,
@@ -27,7 +27,7 @@ environment. The stages from synthesis to the clock tree kept their input
 hashes and were not rebuilt. The global route and every later stage were
 built at 54d135d. The GDS was written at 22:49:03. Every project check
 of the make passed with its bad cases caught. Sign-off failed on one
-design-rule marker, so the build is not signed off (see Sign-off below).
+design-rule marker, which the ECO below mends (see Record run below).
 
 .. code-block:: text
 
@@ -93,8 +93,8 @@ repair). After timing repair the worst was ``miss_request_line[12]``,
 the miss engine's oldest-waiting-line select, which the mend did not
 change.
 
-Sign-off
---------
+Record run (signoff_r41)
+------------------------
 
 ``signoff run signoff/larache_iecc.toml --record -j 8 --out so_rec41``
 ran in a second clone of 54d135d whose ``build`` folder was a link to
@@ -122,10 +122,15 @@ wire are 0.205 um apart across the step (final DEF, ``Metal2 ( 1972315
 805980 ) ( 1972320 * )``). The step is not in ``9_droute.odb`` and is
 in ``9_eco_clean.odb`` and ``9_eco_fix.odb`` (DEF written from each), so
 the detailed route of the ECO-repaired database made it. The router's own
-check reports no marker there. It has not been mended.
+check reports no marker there. It is mended by the ECO below.
 
-Figures of the record run, for comparison with release 1.5
-(signoff_r40) only, since the build is not signed off:
+route_r41's own make was stopped at about 00:07 UTC on 2026-12-27 during its sign-off
+run's DRC, on the same database that the record run had failed, so its
+make has no exit status. Every part of the make before its sign-off run
+had passed (below).
+
+Figures of the record run, on the database before the ECO, beside
+release 1.5's (signoff_r40):
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +171,68 @@ Figures of the record run, for comparison with release 1.5
      - 26 of 30 (survivors 5, 17, 24, 26), 20 of 20; 99.655% of lines,
        98.680% of branches
      - 26 of 30, 20 of 20; 99.653%, 98.671%
+
+ECO of the notch (eco41)
+------------------------
+
+From c509d9a the ECO stage (``flow/eco_fix.tcl``) also routes again
+every net named in ``flow/eco_fix_nets.txt``, with its reason, and stops
+on a name the database does not hold. The file names
+``u_check_cache.tag[964]``. ``make build/larache_iecc/final.gds
+NUM_THREADS=12`` ran at c509d9a on a copy of route_r41's build folder
+(eco41, 23:57 to 00:07 UTC, GDS at 00:06:45). Only the ECO stage and the finish were
+rebuilt, the others kept their hashes.
+
+.. code-block:: text
+
+   named_nets_rerouted          1
+   nets_rerouted                1
+   drc_markers                  0
+   fixed_setup_slow_wns_ns      0.116
+   fixed_hold_fast_wns_ns       0.021
+
+.. code-block:: text
+
+   final.odb    0e4186520dc5a723f07ff8e2d7861c30
+   final.def    aac8ece89366b6de14942e5600782fbd
+
+The net's Metal2 now runs on track at x = 1972.32 um without a step, and
+the final DEF holds no wire at x = 1972.315 um. The stage's own checks
+held (trunk wires unchanged, no open clock net). The project checks of
+the table below ran on the database before the ECO and were not run
+again on eco41.
+
+Release run (release_r41)
+-------------------------
+
+``signoff run signoff/larache_iecc.toml --release -j 12 --out so_rel41``
+ran from this repository at c509d9a, with its ``build`` folder a link to
+eco41's, from 00:08 to 00:28:47 UTC on 2026-12-27. It compared the lock
+(3 of 3) and the committed record, which is release 1.5's (19 of 19,
+every figure within its band), and gave ``SIGNOFF PASS`` with 30 checks.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design size placement structure antenna parasitics electrical
+   PASS  slack crossings corners grid equiv bench coverage exceptions
+   PASS  clocks constrained sdc routing macros rtl lvs power gatesim
+   PASS  mutants ir goals
+   PASS  drc          3 of 3 items passed, 965 s
+   PASS  record      19 of 19 items passed, 0 s
+   SIGNOFF PASS larache_iecc: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+
+Its figures equal the record run's above (setup +0.289 ns, hold +0.037 ns
+fast, power 64.643 mW, IR 0.713 mV VSS). The record was not renewed from
+eco41, since a record run did not fit before the end of the session.
+
+Not run: one clean ``make signoff`` of c509d9a from an empty build
+folder. The layout is route_r41's at 6ac2e0f (synthesis to the clock
+tree) and 54d135d (global route to the ECO route), with the ECO stage and
+the finish at c509d9a. Stages have repeated byte for byte at a fixed
+thread count before (route_r39 against route_r38), but that was not shown
+for c509d9a.
 
 Project checks in the same make
 -------------------------------
@@ -242,6 +309,5 @@ hand with its report outside the build folder:
      - 0.782 ns, ``u_write_ingress.beat_data[3]``
      - 0.200 ns (release 1.5: 0.207)
 
-The routed picture (doc/layout_routed.png) was drawn from this run's
-final DEF with ``flow/picture.py``, the recipe of ``make
-picture-routed``.
+The routed picture (doc/layout_routed.png) was drawn from eco41's final
+DEF with ``flow/picture.py``, the recipe of ``make picture-routed``.

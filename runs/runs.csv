@@ -144,3 +144,5 @@ views_r40,2026-12-26,76e143e,views,,,,,,,50281,,"make views check-views NUM_THRE
 mends_r41,2026-12-26,6ac2e0f,rtl,,,,,,,,,"tests/read_rate (6 sub-cases, round trips 8, 4 x REQ_ENTRIES and 107/242): release 1.5's RTL 5 of 6 (5,976 beats of 6,000 at 242, 48 entries), release 1.4's 6 of 6, 6ac2e0f 6 of 6, case caught; rate.sh 107 at 16 entries and 242 at 48, 0.817 at 300; rate_both.sh both full up to 74 and 242; table_both 188 of 188; make place NUM_THREADS=4 worst func slow setup -0.034 ns, pick paths +0.177/+0.184; local .ci/run passed in 1,062 s"
 route_r41,2026-12-26,54d135d,signoff,0.116,0.0,0.021,0,1,969280,50011,54.4,"build of release 1.6's RTL: make signoff NUM_THREADS=12 in a fresh clone of 6ac2e0f stopped in the global route (incremental session reported congestion without a report); the same clone resumed at 54d135d from the global route, synthesis to the clock tree kept by hash; GDS 22:49; every project check passes with its cases (read_rate 6 of 6); flow's extraction setup +0.116, hold +0.021 fast; skew 0.387/0.200 ns; sign-off fails drc on one M2.b notch in u_check_cache.tag[964] at (1972.32, 805.81), made by the ECO route; MD5 final.odb b9d3ffd5, final.def 103de0a8"
 signoff_r41,2026-12-26,54d135d,signoff,0.289,,0.037,,1,969280,50011,54.4,"record run on route_r41 from a second clone: SIGNOFF FAIL, 27 passed, drc failed (1 M2.b marker); record not committed; power 64.643 mW, IR 0.574/0.713 mV, clock-pin transition 109.6 ps; mutants 26/30 and 20/20, coverage 99.655/98.680"
+eco41,2026-12-27,c509d9a,eco,0.116,0.0,0.021,,0,969280,50011,54.4,"make final.gds NUM_THREADS=12 on a copy of route_r41's build folder: only the ECO stage and the finish rebuilt; u_check_cache.tag[964] routed again (flow/eco_fix_nets.txt), router markers 0, the 5 nm Metal2 step gone; MD5 final.odb 0e418652, final.def aac8ece8"
+release_r41,2026-12-27,c509d9a,signoff,0.289,,0.037,,0,969280,50011,54.4,"signoff run --release -j 12 from the repository at c509d9a on eco41's build: SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 (release 1.5's record, not renewed); drc 3 of 3 in 965 s; power 64.643 mW, IR 0.574/0.713 mV"

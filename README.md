@@ -12,46 +12,69 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows route_r41, the routed design of release 1.6's RTL,
-which is not signed off (flow/picture.py, `make picture-routed`), north
-at the top. Its floorplan is release 1.5's: the second
+The picture shows the routed design of release 1.6, route_r41 with its
+ECO (flow/picture.py, `make picture-routed`), north at the top: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
 
-**Release 1.6 is not signed off.** Its RTL (from 6ac2e0f) mends the read
-rate alone at 48 entries (runs/mends_r41.rst). Release 1.5 held reads
-alone at one beat per cycle only up to a round trip of 241 cycles at 48
-entries, one below the 242 that release 1.4 stated and met, because a
-read-return slot counted only from the cycle of its release while the
-pick is offered a cycle later. The read return and the merge now give the
-table each release one cycle ahead, when it is certain, so the next read
-is taken in the cycle after the release and still never waits at the
-offer (Larache-IECC microarchitecture, Lookups, pins and issue).
-`tests/read_rate` in `make ci` and `make signoff` asserts full rate at
-107 cycles at 16 entries and 242 at 48. It fails on release 1.5's RTL (5
-of 6 sub-cases, 5,976 beats of 6,000 at 242 cycles) and passes on 6ac2e0f
-(6 of 6), and its case is caught. Every result of release 1.5's
-request-table mend still holds (`tests/table_both` 188 of 188), and with
-both ports starting together both directions now hold full rate up to
-74 cycles at 16 entries and 242 at 48 (240 in release 1.5).
+**Release 1.6 passes sign-off.** `signoff run --release` from this
+repository at c509d9a, on the final database of route_r41 with its ECO,
+gives SIGNOFF PASS, 30 checks, with the lock (3 of 3) and the record
+(19 of 19) (runs/route_r41.rst). The record is release 1.5's and was not
+renewed. Unlike release 1.5, release 1.6 has no single clean `make
+signoff` behind it. Its make began from a clean checkout of 6ac2e0f
+with empty build and home folders and stopped in the global route, whose
+incremental session reported congestion without writing its report. From
+54d135d the stage routes again from scratch after timing repair and
+counts the overflow there (none), and the same clone resumed the make at
+54d135d from the global route, the earlier stages keeping their hashes.
+Every project check of that make passed with its bad cases caught. Its
+sign-off then failed one design-rule check, a Metal2 notch of 0.205 um
+(M2.b, 0.21 um) in the net `u_check_cache.tag[964]`, where the ECO route
+had stepped 5 nm sideways into a via and the router's own check saw
+nothing. From c509d9a the ECO stage routes the nets named in
+`flow/eco_fix_nets.txt` again, and on a copy of the build folder it
+rerouted that one net, with no marker and unchanged timing. The project
+checks were not run again after that ECO. `signoff/pending` is empty.
 
-The layout is a new run from RTL, route_r41 (runs/route_r41.rst). Its
-clean `make signoff NUM_THREADS=12` of 6ac2e0f stopped in the global
-route, whose incremental session reported congestion without writing its
-report. From 54d135d the stage routes again from scratch after timing
-repair and counts the overflow there (none), and the same clone resumed
-the make at 54d135d from the global route, the earlier stages keeping
-their hashes. Every project check passed with its cases caught, but the
-sign-off run failed one design-rule check: a Metal2 notch of 0.205 um
-(M2.b, 0.21 um) inside the net `u_check_cache.tag[964]` at (1972.32,
-805.81), where the detailed route steps 5 nm sideways into a via. The
-router's own check does not see it. It is not mended yet, no ECO has been
-made, and the record was not renewed. All other 27 checks passed, with
-setup +0.289 ns, hold +0.037 ns fast, power 64.643 mW and 948,191 um2 of
-logic cells without spares (release 1.3's bar, 946,696 um2, is still
-missed, by 0.16%). Release 1.5, below, stays the signed-off layout and
-builds from 0bc7aff.
+Release 1.6 mends the read rate alone at 48 entries (runs/mends_r41.rst).
+Release 1.5 held reads alone at one beat per cycle only up to a round
+trip of 241 cycles at 48 entries, one below the 242 that release 1.4
+stated and met, because a read-return slot counted only from the cycle of
+its release while a pick is offered a cycle later. The read return and
+the merge now give the table each release one cycle ahead, when it is
+certain, so the next read is taken in the cycle after the release and
+still never waits at the offer (Larache-IECC microarchitecture, Lookups,
+pins and issue). `tests/read_rate` in `make ci` and `make signoff`
+asserts full rate at 107 cycles at 16 entries and 242 at 48. It fails on
+release 1.5's RTL (5 of 6 sub-cases, 5,976 beats of 6,000 at 242 cycles)
+and passes on 6ac2e0f (6 of 6), and its case is caught. The layout is a
+new run from RTL. The one ECO is part of the flow and runs in every build,
+and no metal change was made. Release 1.5 still builds from 0bc7aff.
+
+| release 1.6 target | required | measured | commit, run |
+|---|---|---|---|
+| read rate alone | one beat per cycle up to a round trip of 107 cycles at 16 entries and 242 at 48 (release 1.4's bound) | `tests/read_rate` 6 of 6 (release 1.5: 5 of 6), case caught; `rate.sh` 107 and 242 cycles, 0.817 beats a cycle at 300 | 6ac2e0f, route_r41; mends_r41 |
+| request table with both ports busy | as release 1.5 | `tests/table_both` 188 of 188, four cases caught; both directions at full rate up to 74 cycles at 16 entries and 242 at 48 (release 1.5: 240) | 6ac2e0f, route_r41; mends_r41 |
+| request table with one port alone, write handshake, reset crossings | as release 1.5 | `tests/table_alone` 8 of 8; `tests/axi_reset_handshake` 13 of 13; 47 crossings, all accepted; crossings 3 of 3 | 6ac2e0f, route_r41 |
+| setup | not below +0.16 ns in sign-off, slow corner | +0.289 ns (release 1.5: +0.193) | c509d9a, release_r41 |
+| hold, recovery, removal | not negative at every corner | hold +0.037 ns fast, +0.123 typical, +0.109 slow; output hold +0.039 ns (`axi_rdata[2]`, shift, fast); removal +0.251 ns fast, recovery +0.866 ns slow | c509d9a, release_r41 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast | 0.387 ns and 0.200 ns (release 1.5: 0.453 and 0.207), before the ECO | 54d135d, route_r41 |
+| power at the workload | at most 66.50 mW | 64.643 mW (release 1.5: 65.761); idle 42.992 mW (44.125) before the ECO; leakage 0.014 mW | c509d9a, release_r41 |
+| standard-cell area | logic cells without spares at most 946,696 um2 (release 1.3's bar) | not met: 948,190.9 um2 without the 21,088.8 um2 of spares (release 1.5: 950,910.7), 969,279.7 um2 in all; 54.4% of the core with the macros | route_r41, release_r41 |
+| outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.574 mV VDD, 0.713 mV VSS | c509d9a, release_r41 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,024 segments; 3,188 clock nets joined; every part of `make signoff` passed with its cases, on the database before the ECO | 54d135d, route_r41 |
+| bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants (survivors 5, 17, 24, 26), 20 of 20 in control; 99.655% of lines, 98.680% of branches; gate-level 24 of 24 | c509d9a, release_r41 |
+| sign-off | SIGNOFF PASS with lock and record | `--release`: SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 (release 1.5's); no clean `make signoff` of c509d9a was run | c509d9a, release_r41 |
+
+The logic area still misses release 1.3's bar, by 1,495 um2 (0.16%).
+Synthesis gave 860 um2 more than release 1.5 (822,065.5 against 821,205.1
+um2), and placement and repair gave less. No change was made to recover
+it.
+
+Release 1.5, below, carries the read-rate fault that release 1.6 mends,
+and stays buildable from 0bc7aff.
 
 **Release 1.5 is signed off.** One `make signoff NUM_THREADS=12` from a
 clean checkout of 0bc7aff, with an empty build folder and an empty home
