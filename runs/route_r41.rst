@@ -198,9 +198,13 @@ rebuilt, the others kept their hashes.
 
 The net's Metal2 now runs on track at x = 1972.32 um without a step, and
 the final DEF holds no wire at x = 1972.315 um. The stage's own checks
-held (trunk wires unchanged, no open clock net). The project checks of
-the table below ran on the database before the ECO and were not run
-again on eco41.
+held (trunk wires unchanged, no open clock net). Of the project checks
+in the table below, four read the final database, and ``make check-spares
+check-trunk check-clock-open power-idle NUM_THREADS=4`` ran them again on
+eco41 (00:34 to 00:40 UTC, exit 0): 19 of 19 spare checks with every
+case caught, 853 trunk nets and 7,024 segments with 0 failed, 3,188 clock
+nets joined, idle power 42.992 mW. The others read the RTL or earlier
+stages, which the ECO did not change.
 
 Release run (release_r41)
 -------------------------

@@ -35,8 +35,10 @@ sign-off then failed one design-rule check, a Metal2 notch of 0.205 um
 had stepped 5 nm sideways into a via and the router's own check saw
 nothing. From c509d9a the ECO stage routes the nets named in
 `flow/eco_fix_nets.txt` again, and on a copy of the build folder it
-rerouted that one net, with no marker and unchanged timing. The project
-checks were not run again after that ECO. `signoff/pending` is empty.
+rerouted that one net, with no marker and unchanged timing. The four
+project checks that read the final database (spares, trunk, open clock
+nets, idle power) passed again on the ECO's result. `signoff/pending` is
+empty.
 
 Release 1.6 mends the read rate alone at 48 entries (runs/mends_r41.rst).
 Release 1.5 held reads alone at one beat per cycle only up to a round
@@ -61,10 +63,10 @@ and no metal change was made. Release 1.5 still builds from 0bc7aff.
 | setup | not below +0.16 ns in sign-off, slow corner | +0.289 ns (release 1.5: +0.193) | c509d9a, release_r41 |
 | hold, recovery, removal | not negative at every corner | hold +0.037 ns fast, +0.123 typical, +0.109 slow; output hold +0.039 ns (`axi_rdata[2]`, shift, fast); removal +0.251 ns fast, recovery +0.866 ns slow | c509d9a, release_r41 |
 | register skew | at most 0.523 ns slow, 0.234 ns fast | 0.387 ns and 0.200 ns (release 1.5: 0.453 and 0.207), before the ECO | 54d135d, route_r41 |
-| power at the workload | at most 66.50 mW | 64.643 mW (release 1.5: 65.761); idle 42.992 mW (44.125) before the ECO; leakage 0.014 mW | c509d9a, release_r41 |
+| power at the workload | at most 66.50 mW | 64.643 mW (release 1.5: 65.761); idle 42.992 mW (44.125); leakage 0.014 mW | c509d9a, release_r41, eco41 |
 | standard-cell area | logic cells without spares at most 946,696 um2 (release 1.3's bar) | not met: 948,190.9 um2 without the 21,088.8 um2 of spares (release 1.5: 950,910.7), 969,279.7 um2 in all; 54.4% of the core with the macros | route_r41, release_r41 |
 | outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.574 mV VDD, 0.713 mV VSS | c509d9a, release_r41 |
-| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,024 segments; 3,188 clock nets joined; every part of `make signoff` passed with its cases, on the database before the ECO | 54d135d, route_r41 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,024 segments; 3,188 clock nets joined; every part of `make signoff` passed with its cases before the ECO, and the four that read the final database passed again after it | 54d135d, route_r41; c509d9a, eco41 |
 | bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants (survivors 5, 17, 24, 26), 20 of 20 in control; 99.655% of lines, 98.680% of branches; gate-level 24 of 24 | c509d9a, release_r41 |
 | sign-off | SIGNOFF PASS with lock and record | `--release`: SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 (release 1.5's); no clean `make signoff` of c509d9a was run | c509d9a, release_r41 |
 
