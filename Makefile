@@ -187,7 +187,7 @@ include flow/spares.mk
 # From synthesis to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs even when an earlier one fails, and the
 # target fails if any did.
-SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case power-idle check-floorplan check-trunk check-clock-open scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case check-read-rate-case
+SIGNOFF_PARTS = route check-constraints-reader check-spares-placed check-spares check-droute-routing check-eco-clean-case power-idle check-floorplan check-trunk check-clock-open check-macro-diodes check-antenna-strict scan-sim check-scan-sim-case xcheck check-xcheck-case check-upset-case check-core-reset-write-case check-reset-crossings-case check-axi-reset-handshake-case check-table-alone-case check-table-both-case check-read-rate-case
 
 .PHONY: signoff
 signoff:

@@ -40,7 +40,7 @@ $(REPORT_DIR)/7_timing_%.rpt: $(HASH_DIR)/cts_timing.md5
 	@tail -4 $@
 
 $(HASH_DIR)/groute.md5: $(CTS_DB) FORCE
-	$(call hash,$(CTS_DB) flow/groute.tcl $(BACKEND_INPUTS))
+	$(call hash,$(CTS_DB) flow/groute.tcl flow/macro_diodes.tcl $(BACKEND_INPUTS))
 
 $(GROUTE_DB): $(HASH_DIR)/groute.md5
 	$(call run,$(OPENROAD) flow/groute.tcl,8_groute)
@@ -59,7 +59,7 @@ $(DROUTE_DB): $(HASH_DIR)/droute.md5
 # route. The repaired database is kept, so that the route can run again on
 # its own.
 $(HASH_DIR)/eco.md5: $(DROUTE_DB) FORCE
-	$(call hash,$(DROUTE_DB) flow/eco.tcl flow/eco_common.tcl flow/pin_names.tcl $(BACKEND_INPUTS))
+	$(call hash,$(DROUTE_DB) flow/eco.tcl flow/eco_common.tcl flow/pin_names.tcl flow/macro_diodes.tcl $(BACKEND_INPUTS))
 
 $(ECO_REPAIR_DB): $(HASH_DIR)/eco.md5
 	$(call run,$(OPENROAD) flow/eco.tcl,9_eco)
@@ -84,7 +84,7 @@ $(ECO_CLEAN_DB): $(HASH_DIR)/eco_clean.md5
 # pins are found in a session of their own, because extraction drops the
 # router's minimum-area patches from the database it reads.
 $(HASH_DIR)/eco_fix.md5: $(ECO_CLEAN_DB) FORCE
-	$(call hash,$(ECO_CLEAN_DB) flow/eco_fix_find.tcl flow/eco_fix.tcl flow/eco_fix_nets.txt flow/pin_names.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
+	$(call hash,$(ECO_CLEAN_DB) flow/eco_fix_find.tcl flow/eco_fix.tcl flow/eco_fix_nets.txt flow/pin_names.tcl flow/macro_diodes.tcl flow/trunk.tcl flow/eco_common.tcl $(BACKEND_INPUTS))
 
 $(ECO_FIX_DB): $(HASH_DIR)/eco_fix.md5
 	$(call run,$(OPENROAD) flow/eco_fix_find.tcl,9_eco_fix_find)
@@ -144,6 +144,43 @@ check-clock-open: $(FINAL_GDS)
 	  fi; \
 	  grep '^OPEN' $$log | sed "s|^|$$case: |"; \
 	done
+
+# Every input of a hardened block and every cell input that a block drives
+# must have a diode beside it, and each case that takes one away must stop
+# the check.
+.PHONY: check-macro-diodes
+check-macro-diodes: $(FINAL_GDS)
+	@CHECK_DB=$(FINAL_DB) $(OPENROAD) tests/macro_diodes.tcl > $(LOG_DIR)/check_macro_diodes.log 2>&1 || \
+	  { grep '^FAIL\|^Error' $(LOG_DIR)/check_macro_diodes.log | head -10; exit 1; }
+	@grep '^macro_diodes:' $(LOG_DIR)/check_macro_diodes.log
+	@for case in tests/cases/macro_diodes_*.tcl; do \
+	  log=$(LOG_DIR)/check_$$(basename $$case .tcl).log; \
+	  if CHECK_DB=$(FINAL_DB) CHECK_CASE=$$case $(OPENROAD) tests/macro_diodes.tcl > $$log 2>&1 || \
+	    ! grep -q '^Error: .*macro_diodes: [1-9][0-9]* of [0-9]* block pins without a diode' $$log; then \
+	    echo "$$case: not caught"; tail -5 $$log; exit 1; \
+	  fi; \
+	  echo "$$case: caught, $$(grep -c '^FAIL' $$log) pins"; \
+	done
+
+# The kit's antenna deck, made strict (tests/antenna_strict.sh), on the GDS
+# with the SRAMs' own layout. The plate case must be flagged and the same
+# plate with a diode passed.
+ANTENNA_DIR = $(OUT_DIR)/antenna_strict
+.PHONY: check-antenna-strict
+check-antenna-strict: $(FINAL_GDS)
+	@tests/antenna_strict.sh $(FINAL_GDS) $(DESIGN) $(ANTENNA_DIR) $(NUM_THREADS) > $(REPORT_DIR)/antenna_strict.txt 2>&1 || \
+	  { head -20 $(REPORT_DIR)/antenna_strict.txt; exit 1; }
+	@tail -1 $(REPORT_DIR)/antenna_strict.txt
+	@$(PYTHON_EXE) tests/cases/antenna_gds.py $(ANTENNA_DIR)/cases
+	@if tests/antenna_strict.sh $(ANTENNA_DIR)/cases/antenna_plate.gds antenna_case $(ANTENNA_DIR)/plate 2 \
+	    > $(LOG_DIR)/check_antenna_plate.log 2>&1 || ! grep -q '^FAIL Ant.b_Metal1: 1 markers' $(LOG_DIR)/check_antenna_plate.log; then \
+	  echo "antenna_plate: not caught"; tail -5 $(LOG_DIR)/check_antenna_plate.log; exit 1; \
+	fi
+	@echo "antenna_plate: caught, $$(grep -c '^FAIL' $(LOG_DIR)/check_antenna_plate.log) rules"
+	@tests/antenna_strict.sh $(ANTENNA_DIR)/cases/antenna_plate_diode.gds antenna_case $(ANTENNA_DIR)/plate_diode 2 \
+	  > $(LOG_DIR)/check_antenna_plate_diode.log 2>&1 || \
+	  { echo "antenna_plate_diode: flagged"; tail -5 $(LOG_DIR)/check_antenna_plate_diode.log; exit 1; }
+	@echo "antenna_plate_diode: passed"
 
 # Fit the wire and via parasitics of the estimates to the extraction of the
 # routed database, and compare estimated with extracted timing on its global

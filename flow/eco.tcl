@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/backend_common.tcl
 source flow/eco_common.tcl
 source flow/pin_names.tcl
+source flow/macro_diodes.tcl
 
 read_db $out_dir/9_droute.odb
 read_corner_libs
@@ -337,7 +338,9 @@ foreach round {1 2 3} {
   pull_buffers $summary eco_round${round}_pulled
   size_drivers $summary eco_round${round}_sized_after_repair
   buffer_nets $summary eco_round${round}_buffers [unsized_nets]
+  place_macro_diodes $summary eco_round${round}_macro_diodes
   legalize_changed $before
+  global_connect
   routed_with_congestion $report_dir/9_eco_congestion_round${round}.rpt -end_incremental -allow_congestion
   annotate
   lassign [unannotated_drivers] bare partial

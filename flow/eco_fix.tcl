@@ -3,6 +3,7 @@ source flow/backend_common.tcl
 source flow/eco_common.tcl
 source flow/trunk.tcl
 source flow/pin_names.tcl
+source flow/macro_diodes.tcl
 
 read_db $out_dir/9_eco_clean.odb
 read_corner_libs
@@ -102,6 +103,7 @@ dict for {name loads} $drivers {
 }
 write_figure $summary cells_resized $resized
 write_figure $summary buffers_added $buffered
+place_macro_diodes $summary macro_diodes
 
 # changed cells legalised with the others locked
 set locked {}

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/backend_common.tcl
+source flow/macro_diodes.tcl
 
 read_db $out_dir/7_cts.odb
 read_corner_libs
@@ -23,6 +24,12 @@ proc check_trunk_rule {when} {
 }
 
 check_trunk_rule "before routing"
+
+# diodes at the hardened blocks (flow/macro_diodes.tcl), before any route
+place_macro_diodes $summary macro_diodes
+detailed_placement
+check_placement
+global_connect
 
 # Trunk nets take Metal4 and Metal5 through the router's clock layer range,
 # which it applies to every net of the tree, leaves included.
@@ -80,7 +87,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
+place_macro_diodes $summary macro_diodes_repaired
 detailed_placement
+global_connect
 
 # The end of this session can report congestion (GRT-0115) without writing
 # its report (route_r41), so the design is routed again from scratch, which
@@ -103,6 +112,11 @@ if {$repaired_overflow > 20} {
 estimate_parasitics -global_routing
 report_slacks $summary repaired
 check_antennas -report_file $report_dir/8_groute_antennas.rpt
+set unserved [unserved_macro_pins]
+write_figure $summary macro_pins_unserved [llength $unserved]
+if {[llength $unserved]} {
+  error "groute: [llength $unserved] block pins without a diode within $macro_diode_reach um, first [lindex $unserved 0]"
+}
 report_cell_count $report_dir/8_groute_cells.txt
 puts [exec cat $summary]
 
