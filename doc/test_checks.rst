@@ -368,6 +368,47 @@ check-constraints-reader`` reads the functional constraints on the spare
 stage's database, where they must read clean, and then with its case,
 where they must stop the reader.
 
+Antenna diodes at the SRAMs
+---------------------------
+
+The router's antenna check (``check_antennas``) reads an SRAM only
+through its abstract, so it sees neither the wires and gates inside the
+macro nor which metal layer joins a driver to a net. The flow therefore
+puts an ``sg13g2_antennanp`` beside every signal input of each of the ten
+macros and beside every cell input that a macro output drives
+(``flow/macro_diodes.tcl``): before the first global route, again after
+the timing repair of the global route, after each round of the ECO
+repair and in the last ECO stage, each time adding only the diodes that
+are missing. The global route stops when a pin has no diode on its net
+within 60 um of it. Two project checks judge the result.
+
+``tests/macro_diodes.tcl`` is written apart from the flow's placement. On
+a database it lists every signal input of a block and every cell input
+that a block output drives, and fails each one whose net has no placed
+``sg13g2_antennanp`` within 60 um (Manhattan, from the pin's centre or
+the cell's centre to the diode's centre). It prints the number of pins
+and the farthest diode that serves one. ``make check-macro-diodes`` runs
+it on the final database, in ``make signoff``, and then with its two
+cases, each of which must stop it.
+
+``tests/antenna_strict.sh`` runs the kit's antenna deck on a GDS with the
+SRAMs' own layout inside, in a copy made at run time with three edits.
+The kit's deck takes a net as protected on every layer once any
+diffusion larger than 0.16 um2 (a driver's drain or a diode) is joined to
+it by any layer, and then judges it by the limits with a diode (Ant.e,
+Ant.f). The copy counts a layer's area as zero only where that layer, or
+one below it, already joins such a diffusion, and judges every net by the
+limits without a diode (Ant.b, 200, and Ant.d, 20), which follows the
+order in which the layers are made. The script checks that each edit was
+made, runs KLayout with the build's thread count, requires every Ant.b
+and Ant.d rule in the report, and fails on any marker, on a report it
+cannot read and on a KLayout error. ``make check-antenna-strict`` runs it
+on ``final.gds``, in ``make signoff``, and then on the two layouts that
+``tests/cases/antenna_gds.py`` writes: a gate of 0.2 um2 joined to a
+Metal1 plate of 60 um2 (ratio 300), which must be flagged on Ant.b_Metal1,
+and the same plate with a 1.5 um2 diffusion joined on Metal1, which must
+pass.
+
 Surviving mutants
 -----------------
 
@@ -599,6 +640,19 @@ RTL, or the simulation's plusargs, and must make its check fail.
    * - ``tests/cases/constraints_functional_unclocked.tcl``
      - one functional flip-flop is clocked from a spare tie net
      - the constraint reader stops with 119 unclocked register pins
+   * - ``tests/cases/macro_diodes_removed.tcl``
+     - every diode on the net of ``u_cpar_0.u_sram`` pin ``A_ADDR[5]``
+       is removed
+     - ``check-macro-diodes`` fails the pins of that net
+   * - ``tests/cases/macro_diodes_far.tcl``
+     - every diode on the nets out of ``u_cword_0.u_sram`` is moved
+       60 um east
+     - ``check-macro-diodes`` fails the cell inputs left without a diode
+       within 60 um
+   * - ``tests/cases/antenna_gds.py``, ``antenna_plate.gds``
+     - a gate of 0.2 um2 on a Metal1 plate of 60 um2, no diffusion on the
+       net
+     - ``check-antenna-strict`` flags Ant.b_Metal1 and the layers above
    * - ``tests/cases/enables_renamed_push.txt``
      - the write-data skid buffer's enable names ``wd_pushed`` in place of
        ``wd_push``
@@ -672,6 +726,14 @@ the build folder of the design.
      - the RTL
      - every sub-case passes on the design, and every
        ``tests/cases/read_rate_*`` case fails with its message
+   * - ``check-macro-diodes`` (``flow/backend.mk``)
+     - ``final.odb``
+     - every block pin has a diode within 60 um, and every
+       ``tests/cases/macro_diodes_*`` case fails
+   * - ``check-antenna-strict`` (``flow/backend.mk``)
+     - ``final.gds``
+     - no marker of the strict deck, the plate case flagged and the plate
+       with a diode passed
 
 The run scripts (``tests/scan_shift/run.sh``, ``tests/xcheck/run.sh``,
 ``tests/upset/run.sh``, ``tests/core_reset_write/run.sh``,

@@ -27,7 +27,7 @@ python3 - "$folder/antenna.lyrdb" <<'PY'
 import sys
 import xml.etree.ElementTree as ET
 root = ET.parse(sys.argv[1]).getroot()
-names = [c.findtext("name") for c in root.iter("category")]
+names = [c.findtext("name") for c in root.find("categories").iter("category")]
 needed = ["Ant.b_" + m for m in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")]
 needed += ["Ant.d_" + v for v in ("Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2")]
 missing = [n for n in needed if n not in names]
