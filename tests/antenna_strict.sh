@@ -13,6 +13,8 @@ gds=$1; top=$2; folder=$3; threads=$4
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$folder"
 [ -f "$gds" ] || { echo "antenna_strict: no $gds"; exit 1; }
+# KLayout takes a relative report path from the layout's folder
+gds=$(realpath "$gds"); folder=$(realpath "$folder")
 rm -f "$folder/antenna.lyrdb"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$folder/strict.drc"
@@ -23,6 +25,10 @@ done
 klayout -b -r "$folder/strict.drc" -rd input="$gds" -rd topcell="$top" \
   -rd report="$folder/antenna.lyrdb" -rd threads="$threads" > "$folder/antenna.log" 2>&1 || \
   { tail -5 "$folder/antenna.log"; echo "antenna_strict: klayout failed"; exit 1; }
+# KLayout exits with 0 when the report cannot be written
+if grep -q '^ERROR' "$folder/antenna.log"; then
+  grep '^ERROR' "$folder/antenna.log" | head -3; echo "antenna_strict: klayout reported an error"; exit 1
+fi
 python3 - "$folder/antenna.lyrdb" <<'PY'
 import sys
 import xml.etree.ElementTree as ET
