@@ -288,3 +288,9 @@ clock-picture: $(FINAL_GDS)
 .PHONY: picture-routed
 picture-routed: $(FINAL_GDS)
 	$(PYTHON_EXE) flow/picture.py $(FINAL_DEF) doc/layout_routed.png
+
+# the diodes at the SRAMs over the die, and beside u_cpar_0's pins
+.PHONY: diode-picture
+diode-picture: $(FINAL_GDS)
+	$(PYTHON_EXE) flow/diode_picture.py $(FINAL_DEF) doc/diodes.png
+	$(PYTHON_EXE) flow/diode_picture.py $(FINAL_DEF) doc/diodes_cpar0.png 2000 780 2280 900
