@@ -111,3 +111,51 @@ Stages
      - 52,487 cells (release 1.6: 50,011), 982,626.4 um2 of standard
        cells (969,279.7)
      - 9 s
+
+Project checks
+--------------
+
+Every part of the second make passed (make exit 0): the constraint
+reader with its case; the spares placed and routed (18 and 19 items, each
+case caught); the routing of the detailed route (sign-off's routing check,
+6 of 6); the ECO clean-up case; idle power 42.987 mW; the floorplan (36
+items); the trunk report (853 nets above the leaves, 2,335 leaf nets,
+7,067 segments, 0 failed); the clock nets joined; ``check-macro-diodes``
+(10 blocks, 2,650 pins, 0 failed, farthest 59.34 um; ``macro_diodes_far``
+caught on 26 pins, ``macro_diodes_removed`` on 1); ``check-antenna-strict``
+(31 rules, 0 markers; plate caught on 7 rules, plate with diode passed);
+the scan shift (8 chains) with its cases; the four-state reset check with
+its cases; the upset, core-reset write, reset-crossing, write-handshake,
+table-alone, table-both and read-rate checks with their cases.
+
+Sign-off
+--------
+
+The make's own ``signoff run`` (build/larache_iecc/signoff) gave SIGNOFF
+PASS, 29 passed, not applicable lock, frozen, rebuilt, levels and faults,
+with release 1.5's record (19 of 19). DRC took 2,283 s.
+
+.. code-block:: text
+
+   setup +0.29254 ns (u_request_table.result_entry[1] to miss_request_line[9], func slow)
+   hold func: +0.152021 slow, +0.142743 typ, +0.050468 fast
+   hold shift: +0.152021 slow, +0.126725 typ, +0.04101 fast (output hold axi_rdata[2])
+   removal +0.24664 ns fast (u_reg_reset_sync.stage2 to axi_rresp[1]), recovery +0.88274 ns slow
+   power 64.685 mW (clock 25.018, macros 12.123, leakage 0.014)
+   IR 0.594 mV VDD, 0.701 mV VSS (at macro_diode_2465)
+   clock slew 111.6 ps typ; sign-off clock skew 0.499 ns; port skew 0.202 ns core_clk slow
+   cells placed 52,487, cell area 982,626.4 um2, utilisation 54.83%
+   wire length 3,689,766 um, vias 390,187; router violations 0; drc 0
+   antenna (sign-off, check_antennas) 0 nets
+   mutants 26 of 30 (survivors 5, 17, 24, 26), control 20 of 20
+   coverage 99.655% lines, 98.680% branches; gatesim 24 of 24; lvs 13 of 13
+
+Register skew (``make arrival-ends`` on the final database, extraction of
+the routed timing): core_clk 0.384 ns slow (1.323 to 1.707), 0.198 ns
+fast (0.582 to 0.780); reg_clk 0.107 ns slow, 0.044 ns fast.
+
+Against release 1.6 (route_r41 with its ECO, release_r41): cells 52,487
+against 50,011 (52,487 include the 2,637 block diodes and 448 diodes of
+the router's antenna repair; release 1.6's count of repair diodes was not
+read); cell area +13,346.7 um2; wire length +0.6%; setup +0.004 ns; power
++0.042 mW; the worst IR drop moved onto a block diode's rail.
