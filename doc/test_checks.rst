@@ -409,6 +409,21 @@ Metal1 plate of 60 um2 (ratio 300), which must be flagged on Ant.b_Metal1,
 and the same plate with a 1.5 um2 diffusion joined on Metal1, which must
 pass.
 
+On route_r43 (release 1.7) ``check-macro-diodes`` passes 2,650 of 2,650
+pins, the farthest served 59.34 um from its diode, and catches
+``macro_diodes_far`` on 26 pins and ``macro_diodes_removed`` on 1.
+``check-antenna-strict`` finds 0 markers on the 31 rules, flags the plate
+on all seven Ant.b rules and passes the plate with a diode. On a copy of
+that layout with the 2,637 block diodes taken out (their wires left),
+the same script finds 246 markers, 52 of them at Metal5, so it does see
+the faults that the diodes remove (runs/route_r43.rst).
+
+The geometric check does not show which layer joins each diode: a diode
+up to 60 um away, joined by a higher metal than the pin's, protects less.
+Only the strict deck measures that. The strict deck itself counts any
+diffusion over 0.16 um2 as a protection once it is joined, as the kit's
+deck does, and neither check runs in ``make ci``.
+
 Surviving mutants
 -----------------
 

@@ -159,3 +159,19 @@ against 50,011 (52,487 include the 2,637 block diodes and 448 diodes of
 the router's antenna repair; release 1.6's count of repair diodes was not
 read); cell area +13,346.7 um2; wire length +0.6%; setup +0.004 ns; power
 +0.042 mW; the worst IR drop moved onto a block diode's rail.
+
+Record and release
+------------------
+
+``signoff run --record -j 12`` from the repository at 9f4e003 on this
+build (14:50 to 15:23 UTC) gave SIGNOFF PASS, 29 passed, lock 3 of 3,
+and wrote 17 figures to ``runs/signoff.csv``, committed in 398daa6.
+``signoff run --release -j 12`` from the repository at 398daa6 on the same
+build (15:23 to 15:37 UTC) gave SIGNOFF PASS, 30 passed, lock 3 of 3,
+record 19 of 19, not applicable frozen, rebuilt, levels and faults; DRC
+took 798 s. Its figures equal the make's own sign-off run above.
+
+Not run on this build: ``make views`` (the views of release 1.7 were not
+generated), the equivalence proofs against earlier releases (``make
+signoff`` no longer runs them), and a second clean build at another
+thread count.

@@ -12,11 +12,68 @@ macros.
 
 ![routed layout](doc/layout_routed.png)
 
-The picture shows the routed design of release 1.6, route_r41 with its
-ECO (flow/picture.py, `make picture-routed`), north at the top: the second
+The picture shows the routed design of release 1.7, route_r43
+(flow/picture.py, `make picture-routed`), north at the top: the second
 check-word bank in row N, band B, the first bank in row M2 (`u_cword_0`
 west, `u_cpar_0` east), the read-return buffer in row M1 one row below
 it, band A, and the write buffer in row S at the bottom.
+
+**Release 1.7 is signed off.** A `make signoff NUM_THREADS=12` from a
+clean checkout of 315bd9b, with empty build and home folders, built the
+layout and passed the project checks before the new strict antenna
+check with their bad cases. That check failed for a fault of its own
+script (KLayout wrote no report to a relative path and still exited with
+0), and the make was stopped during the parts after it. The same clone, at 347c999, which changes only that
+script and a document, ran the whole make again: no stage was rebuilt,
+every part passed, and sign-off gave SIGNOFF PASS, 29 checks, record 19
+of 19 (release 1.5's), with make exit status 0 (route_r43,
+runs/route_r43.rst).
+The record was then renewed from route_r43's final database (398daa6),
+and `signoff run --release` from this repository at 398daa6 on that
+database gives SIGNOFF PASS, 30 checks, with the lock (3 of 3) and the
+renewed record (19 of 19). `signoff/pending` is empty.
+
+Release 1.7 mends antenna faults at the SRAMs that sign-off does not
+show. The router's antenna check reads an SRAM through its abstract, so
+it sees neither the macro's own wires and gates nor which metal layer
+joins a driver to a net. In release 1.6 the net into
+`u_cpar_0.u_sram/A_ADDR[5]` breaks the kit's antenna limit in the GDS,
+227 against 200 on Metal4 (measured with the strict deck below on a
+clean build of 71ca2bc; that build was not repeated here). The
+flow now puts an `sg13g2_antennanp` beside every signal input of the ten
+SRAMs and beside every cell input that an SRAM output drives, before the
+global route and again after every repair that can add such a pin
+(`flow/macro_diodes.tcl`): 2,637 diodes for 2,650 pins, each pin with one
+of its net within 60 um (59.34 um at most, 2,255 pins within 30 um;
+`doc/diodes.png`, `doc/diodes_cpar0.png`). Two new project checks in `make
+signoff` judge it. `check-macro-diodes` finds every such pin served on
+the final database, and both its cases are caught. `check-antenna-strict`
+runs the kit's antenna deck, made strict so that a driver or diode counts
+only from the layer that joins it, on the GDS with the SRAMs' layout
+inside: 0 markers. Its plate case is flagged and the same plate with a
+diode passes. The same check on a copy of the final layout with the
+2,637 diodes taken out gives 246 markers (52 at Metal5, 32 of them inside
+`u_wbuf_lo.u_sram`). The RTL is release 1.6's.
+
+| release 1.7 target | required | measured | commit, run |
+|---|---|---|---|
+| antennas at the SRAMs | no net breaks the kit's antenna rule in the GDS with the macros' layout inside, each driver or diode counted only from the layer that joins it | `check-antenna-strict`: 0 markers on 31 rules (246 with the block diodes taken out); `check-macro-diodes`: 2,650 of 2,650 pins with a diode within 60 um; cases caught; sign-off's antenna check 0 nets | 347c999, route_r43 |
+| setup | not below +0.16 ns in sign-off, slow corner | +0.293 ns (release 1.6: +0.289) | 347c999, route_r43 |
+| hold, recovery, removal | not negative at every corner | hold +0.050 ns fast, +0.143 typical, +0.152 slow; output hold +0.041 ns (`axi_rdata[2]`, shift, fast); removal +0.247 ns fast, recovery +0.883 ns slow | 347c999, route_r43 |
+| register skew | at most 0.523 ns slow, 0.234 ns fast | 0.384 ns and 0.198 ns (release 1.6: 0.387 and 0.200) | 347c999, route_r43 (`make arrival-ends`) |
+| power at the workload | at most 66.50 mW | 64.685 mW (release 1.6: 64.643); idle 42.987 mW; leakage 0.014 mW | 347c999, route_r43 |
+| standard-cell area | logic cells without spares at most 946,696 um2 (release 1.3's bar) | not met: 961,537.6 um2 without the 21,088.8 um2 of spares, of which 14,344.7 um2 are the 2,637 block diodes; 947,192.9 um2 without them, 497 um2 (0.05%) over; 982,626.4 um2 in all (release 1.6: 969,279.7), 54.8% of the core with the macros | 347c999, route_r43 |
+| outline, pins, macros, layers, static drop | as locked | unchanged; IR 0.594 mV VDD, 0.701 mV VSS | 347c999, route_r43 |
+| trunk report and project checks | pass, every bad case caught | trunk 0 of 7,067 segments; every part of `make signoff` passed with its cases | 347c999, route_r43 |
+| bench, mutants, coverage, gate-level simulation | locked bench, locked bars | bench 15 of 15; 26 of 30 mutants (survivors 5, 17, 24, 26), 20 of 20 in control; 99.655% of lines, 98.680% of branches; gate-level 24 of 24 | 347c999, route_r43 |
+| sign-off | clean `make signoff` gives SIGNOFF PASS, make exits 0; `--release` passes with lock and renewed record | route_r43: SIGNOFF PASS, 29 checks, record 19 of 19 (release 1.5's), make exit 0; `--release` with the lock and the renewed record: SIGNOFF PASS, 30 checks, lock 3 of 3, record 19 of 19 | 347c999, route_r43; 398daa6, release_r43 |
+
+The logic area misses release 1.3's bar by more than in release 1.6,
+since the 2,637 block diodes are standard cells. Without them it misses
+by 497 um2. No change was made to recover it.
+
+Release 1.6, below, carries that antenna fault and stays buildable from
+c509d9a.
 
 **Release 1.6 passes sign-off.** `signoff run --release` from this
 repository at c509d9a, on the final database of route_r41 with its ECO,
@@ -499,7 +556,11 @@ release build).
 
 Other targets: `make synth floorplan pdn spares gplace scan dplace place` for the
 flow stages, `make cts groute droute eco finish route check-trunk check-clock-open check-spares pin-table` for the
-later stages, `make spare-picture` for the picture of the spare islands,
+later stages, `make check-macro-diodes check-antenna-strict` for the
+diodes at the SRAMs and the strict antenna check of the GDS (both in `make
+signoff`; the second takes about 15 minutes), `make spare-picture` and
+`make diode-picture` for the pictures of the spare islands and of the
+diodes,
 `make equiv-release-1.2 equiv-release-1.1` for the proofs against the
 earlier releases (they hold at b9b5451, release 1.3, and not after the
 reset and request-table mends, so `make signoff` no longer runs them),
