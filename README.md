@@ -366,7 +366,8 @@ changed it for the bank clock gates (from 512f46d), release 1.3 for
 the metal revision (173e2a6), release 1.4 for the reset and
 request-table mends (ef20930, 531319c), release 1.5 for the request
 table with both command ports busy (0bc7aff), and release 1.6 for the
-count of read-return slots ahead of their release (6ac2e0f).
+count of read-return slots ahead of their release (6ac2e0f). Release 1.7
+changed no RTL.
 
 Closed since release 1.0:
 
